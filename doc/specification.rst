@@ -1,0 +1,921 @@
+==========================
+hamlet-fbdec specification
+==========================
+
+hamlet-fbdec is the tile-update decoder of a USB 2.0 display adapter. The
+host driver sends changed 32x32-pixel RGB565 tiles as compressed bulk data
+over an 8-bit bus from the USB controller. The chip decodes each tile against
+the content it replaces, writes it into a 16-bit SDR SDRAM framebuffer and
+scans a 1024x600, 60 Hz panel out of that framebuffer. It is one die in IHP
+SG13G2 with a pad ring of 84 pads and a flat core of about 31,500 cells and
+ten SRAMs, with the decoder running at 115 MHz.
+
+What the chip shows at its pins and registers is specified in the interface
+document (hamlet-fbdec interface). This document covers how the design is
+built and why its sizes and margins are what they are. Every figure here is
+derived from the design and the PDK data. No figure in it was measured, and
+the run records hold the measured ones.
+
+
+Design
+======
+
+Data flow
+---------
+
+A tile moves through the chip in this order::
+
+   host bus -> host_if -> [FIFO] -> stream_parser -> decode_lane x LANES
+            -> write_combiner -> [FIFOs] -> sdram_arbiter -> sdram_ctrl
+            -> sdram_phy -> SDRAM
+
+   SDRAM -> sdram_phy -> sdram_arbiter -> [FIFO] -> write_combiner -> lanes
+   SDRAM -> scanout_fetch -> line buffers -> scanout_display -> panel
+   ring_in -> reg_ring -> ring_out, configuration and status to the domains
+
+The parser splits the byte stream into table packets and tile packets. A
+table packet is loaded into all lanes at once, after all earlier tiles have
+been decoded. A tile packet goes whole to one lane, chosen round robin among
+the lanes with room for its payload. The lane decodes the tile into its tile
+buffer, fetching the reference rows from the framebuffer first when the tile
+is delta-coded. The write combiner then drains the finished tile to the SDRAM
+domain one 32-pixel row at a time.
+
+In the SDRAM domain the arbiter writes the tile into the framebuffer, or into
+a hold slot when the display raster is over its row of tiles, and later
+copies it from the slot. Scan-out fetches each line one line ahead into one
+of two line buffers, and the pixel domain reads the other and drives the
+panel with 12-bit DDR data.
+
+A tile position stays busy from dispatch until the tile is complete in the
+framebuffer, and a second tile for a busy position waits in the parser. The
+result is therefore the same as decoding the stream one tile at a time, in
+stream order, whatever the number of lanes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 12
+
+   * - Unit
+     - Domain
+     - Job
+     - Cells (estimate)
+   * - ``host_if``
+     - host
+     - Registers the bus and writes bytes into an 8-deep Gray-pointer FIFO
+       to the core.
+     - 600
+   * - ``stream_parser``
+     - core
+     - Packet parsing, code table loads, tile dispatch, position
+       scoreboard, drain after a reset.
+     - 2,500
+   * - ``decode_lane`` (x LANES)
+     - core
+     - Code loop, pixel reconstruction, color cache, tile RAM and table RAM.
+     - 5,000 each
+   * - ``write_combiner``
+     - core
+     - Tile write-back in row bursts, reference requests, reference data to
+       the lanes.
+     - 1,500
+   * - ``sdram_bridge``
+     - core, SDRAM
+     - Request, grant, write data, read data and completion FIFOs.
+     - 1,500
+   * - ``sdram_arbiter``
+     - SDRAM
+     - Scan-out first, refresh, then lane traffic and hold slot copies in one
+       round robin. Raster hold.
+     - 1,600
+   * - ``sdram_ctrl``, ``sdram_phy``
+     - SDRAM
+     - Initialization, page bursts, refresh, pad registers, read capture.
+     - 1,500
+   * - ``scanout_fetch``
+     - SDRAM
+     - Line fetch into the line buffers, fetch line for the raster hold.
+     - 600
+   * - ``scanout_display``
+     - pixel
+     - Display timing, RGB565 to RGB888, DDR output, forwarded clock.
+     - 800
+   * - ``reg_ring``
+     - ring
+     - Ring node, registers, status counters.
+     - 1,200
+   * - ``clocks_resets`` and pads
+     - all
+     - Clock muxes and gates, reset synchronizers, 84 pad cells.
+     - 300
+
+At LANES = 4 the estimates add up to about 31,800 cells.
+
+
+Clocking
+========
+
+Each functional clock comes from an input pad of its own, and the five are
+asynchronous to each other. Setup uncertainty is 3% of each period and hold
+uncertainty is 0.05 ns for all clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 8 12 14 38
+
+   * - Clock
+     - Source
+     - MHz
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Drives
+   * - ``clk_core``
+     - pad
+     - 115
+     - 8.695
+     - 0.261
+     - parser, lanes, write combiner, core side of the bridge
+   * - ``clk_sdram``
+     - pad
+     - 100
+     - 10.000
+     - 0.300
+     - arbiter, SDRAM controller and PHY, scan-out fetch, line buffer write
+       port
+   * - ``clk_pixel``
+     - pad
+     - 45
+     - 22.222
+     - 0.667
+     - display timing, line buffer read port, DDR output
+   * - ``clk_host``
+     - pad
+     - 48
+     - 20.833
+     - 0.625
+     - host bus registers, host FIFO write side
+   * - ``clk_ring``
+     - pad
+     - 10
+     - 100.000
+     - 3.000
+     - register ring and the configuration registers
+   * - ``sdram_clk``
+     - ``clk_sdram`` pad, forwarded
+     - 100
+     - 10.000
+     - 0.300
+     - the SDRAM part
+   * - ``disp_clk``
+     - ``clk_pixel`` through the delay chain, forwarded
+     - 45
+     - 22.222
+     - 0.667
+     - the panel
+   * - ``clk_scan``
+     - ``clk_core`` port, shift mode only
+     - 20
+     - 50.000
+     - 1.500
+     - all flops
+
+There is no divided clock. The forwarded clocks are generated clocks on their
+output ports. In test mode (``test_mode`` high) a clock mux at each domain
+root selects ``clk_core``, and all flops shift on ``clk_scan``. Each domain
+has a clock gate wrapper with a test enable, and each lane is gated off while
+it has nothing to do.
+
+Timing exceptions
+-----------------
+
+* The five functional clocks, each with its forwarded clock, are asynchronous
+  clock groups, because each crossing goes through a two-flop synchronizer,
+  a toggle handshake or a Gray-pointer FIFO. The line buffers are written on
+  ``clk_sdram`` and read on ``clk_pixel``, and the line handshake keeps the
+  two sides in different buffers.
+* ``rst_n`` has no board budget. Only its assertion is bounded, to one core
+  period from the pin, with no hold check, because its release is timed by
+  the reset synchronizers.
+* ``test_mode`` and ``scan_en`` are held by the board in functional mode and
+  are set by case analysis there.
+* The configuration registers of the ring reach other domains as static
+  levels. They change only while the unit that reads them is idle (the
+  interface document, section Ring writes during traffic), and they are timed
+  only as asynchronous crossings.
+* The ``disp_clk`` delay chain has a minimum and a maximum delay constraint
+  (section Display delay chain).
+* The ``sdram_dq`` capture flops are on a late leaf with at least 2.5 ns of
+  extra latency at the slow corner (section SDRAM read capture). This is a
+  clock tree target, not a path exception.
+
+
+Resets
+======
+
+``rst_n`` is asynchronous and active low. It enters each domain through a
+two-flop reset synchronizer with asynchronous assertion and synchronous
+release. The ring also holds a soft reset bit each for the host, core, SDRAM
+and pixel domains, synchronized into that domain and combined with the
+synchronized ``rst_n``. The ring domain is reset only by ``rst_n``. In test
+mode each domain reset is ``rst_n`` itself, selected by a mux placed after
+the synchronizer and the soft reset, to avoid resetting a chain while it
+shifts.
+
+Every crossing (FIFO or toggle handshake) is reset by the OR of the resets of
+its two sides, synchronized into each side. A reset of one domain alone
+therefore clears both ends of each crossing it touches, and no Gray pointer
+or toggle is left out of step.
+
+One domain alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 36 12
+
+   * - Domain
+     - Cleared
+     - The other sides
+     - Status bit
+   * - host
+     - bus registers, host FIFO
+     - The parser completes a tile whose payload was cut with zero bytes and
+       stops the stream until ``CONTROL.stream_start``.
+     - ``core_dropped``, ``stream_stopped``
+   * - core
+     - parser, lanes, combiner, scoreboard, code limits
+     - The host side drops its FIFO bytes. The SDRAM side drops queued lane
+       requests and any tile it was part-way through, and keeps copying the
+       tiles that are whole in their hold slots. The stream stops until
+       ``CONTROL.stream_start``.
+     - ``sdram_dropped``, ``stream_stopped``
+   * - SDRAM
+     - arbiter, hold slots, controller, fetch
+     - The core drains (below). The pixel side shows each line not reported
+       done as a late line.
+     - ``core_dropped``, ``pixel_dropped``
+   * - pixel
+     - display timing, line buffer read side
+     - The SDRAM side abandons the line it was fetching and treats scan-out
+       as stopped.
+     - ``sdram_dropped``
+
+After a reset of the core or the SDRAM domain alone the parser drains before
+it dispatches again. It dispatches no tile until all lanes are idle, the
+combiner has no tile in write-back, and the SDRAM domain reports
+``sdram_quiet``. It then clears the whole position scoreboard. When the
+SDRAM side resets, the combiner releases what the lanes are owed for requests
+lost in the reset. It reads out and discards the rows of granted write-backs
+and answers outstanding reference requests with zero words. Tiles that the
+lanes finish later are written as usual, and only tiles dispatched before the
+reset are still in the lanes, because nothing is dispatched while the parser
+drains.
+``sdram_quiet`` is high only when the SDRAM domain is out of reset, holds no
+queued, held or copying tile, has no burst in progress, and sees its
+completion FIFO empty from the write side (every completion sent has been
+taken by the core). A completion from before the reset
+cannot clear a busy bit that belongs to a later tile.
+
+All domains together
+--------------------
+
+``rst_n`` resets all domains, the ring registers included. The chip then
+starts with scan-out disabled, the stream stopped and the SDRAM
+initializing.
+
+Minimum length
+--------------
+
+A reset must last long enough for the flops, pipelines and handshakes it
+clears. We count the need for each kind of state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - State
+     - Time needed while the reset is held
+   * - Flops with asynchronous reset, both ends of each crossing
+     - cleared at assertion, within the reset tree delay (a few ns)
+   * - Clock gate latches (no reset pin)
+     - one low phase of their clock, at most one cycle
+   * - Surviving side of a crossing, which must see the reset to drop its
+       partial work and set its status bit
+     - two flops of its own clock plus up to one cycle of phase, three
+       cycles
+   * - Soft reset bit, synchronized into its domain
+     - three cycles of that domain's clock
+
+The slowest side that must sample a reset of another domain is the pixel
+domain (22.2 ns), which drops its line when the SDRAM domain resets. The
+slowest clock in the chip is ``clk_ring`` (100 ns), and three of its cycles
+(300 ns) cover each sampling side above, with room for any clock. We set the
+minimum at eight cycles of the slowest clock, 800 ns for ``rst_n``, which
+leaves more than twice that and gives the testbench one figure for all
+resets. A soft reset bit must likewise stay set for at least eight
+``clk_ring`` cycles. Two ring frames are always at least 50 cycles apart, so
+a soft reset written as one frame to set and one to clear always meets it.
+
+A domain leaves reset on the second or third rising edge of its own clock
+after the reset is removed, and each crossing two to three edges of each
+side's clock after both of its sides are out. No port accepts a transfer
+while the logic behind it is in reset: ``host_ready`` is low, the SDRAM pins
+show NOP with ``sdram_dqm`` high and ``sdram_dq`` released, the display
+outputs are 0, and ``ring_in`` is ignored with ``ring_out`` low. ``sdram_dqm``
+resets high and each SDRAM initialization starts with PRECHARGE ALL, so a
+page write burst cut by a reset writes nothing more into the part.
+
+
+Decode
+======
+
+Code loop
+---------
+
+Each lane resolves one code every four core cycles:
+
+1. The 12-bit window is compared with the limit registers of the current
+   context, which gives the code length.
+2. The symbol index is added from the length's offset and the code bits, and
+   the window is shifted by the length. The index drives the table RAM
+   address directly.
+3. The table RAM is read into the data register.
+4. The symbol is decoded into a pixel action and the next context.
+
+A literal or delta pixel takes three codes and so twelve cycles, a dictionary
+color eight, and a cache hit or a run four.
+
+Every other SRAM input comes straight from a flop, because the slow-corner
+access of the macros (5.1 to 6.7 ns) takes most of the 8.43 ns usable core
+cycle. The table RAM address is the exception. The macro registers its
+address on the clock edge itself, and a flop in front of it would add a fifth
+cycle to the loop and cut literal throughput to 30.7 Mpixel/s at LANES = 4.
+The path from the window flops through the 8-bit index add is about 2 ns at
+the slow corner, and the address setup of the 256x32 macro at that corner is
+negative (-0.2 to -0.7 ns in the kit's timing data). Cycle 2 therefore has
+ample slack.
+
+Color cache
+-----------
+
+The cache of 16 recent colors is loaded from dictionary colors 0 to 15 at the
+start of each tile. A tile therefore decodes the same in any lane and at any
+number of lanes, after a core reset too, and the host needs to know neither
+the lane count nor the dispatch order. The rules are in the interface
+document, section Color cache.
+
+Each channel of a delta pixel is computed in its own small module
+(``delta_channel``), placed with free space around it, because the ECO
+changes it (section ECO).
+
+Tile buffer
+-----------
+
+The 512x64 tile RAM holds four pixels a word. A 32-pixel row takes eight
+words and the RAM holds 64 rows. We split it as follows.
+
+* A tile needs 32 rows. The reference of each row is fetched into a free row
+  and the row is decoded in place.
+* Four spare rows let the next tile start at once while the finished tile
+  drains to the SDRAM, which frees one row per row burst. A row of literal
+  pixels decodes in 384 cycles (3.3 us), so four rows give the write-back
+  13 us of slack before decode would wait. This covers a 128-word scan-out
+  burst and several turns of the lane round robin.
+* That makes a pool of 36 rows. The other 28 rows (224 words, 1,792 bytes)
+  form the payload ring that the parser fills.
+
+A literal tile at the host bus limit of 10 bits a pixel has 1,280 bytes of
+payload, so the ring takes a whole tile and the parser can move on to the next
+lane while this one decodes, and all lanes work at once. A tile longer than
+the ring goes to an idle lane with an empty ring, and the parser streams its
+payload as words free up (interface document, section Dispatch and long
+tiles).
+
+The 256x32 table RAM holds the symbol lists of the three code contexts and
+the 64-color dictionary. The limit and offset values of each context are
+flops, loaded with the tables.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 18 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_lane[k].u_tile_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - pixel pool and payload ring
+   * - ``u_lane[k].u_table_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - code tables and dictionary
+   * - ``u_scanout.u_line_ram[0..1]``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - one line each, written on ``clk_sdram``, read on ``clk_pixel``
+
+Each macro sits behind a wrapper, with its delay pin tied to 1 and its BIST
+pins tied off. Read data appear in the cycle after the access.
+
+
+Throughput and bandwidth
+========================
+
+Decode rate
+-----------
+
+A literal pixel takes twelve core cycles, and one lane decodes
+115 MHz / 12 = 9.58 Mpixel/s and four lanes 38.3 Mpixel/s. The goal is
+9.5 Mpixel/s per lane, which leaves a margin of 0.9%. A literal tile takes
+12,288 cycles (107 us), and a lane may lose at most 0.9 us per tile. Decode
+must not wait for write-back, and the lane's tile RAM arbitration must not
+take cycles from the code loop in that workload.
+
+The throughput is measured with literal tiles (no reference reads) at
+positions scattered over the whole screen, with scan-out running at the panel
+timing.
+
+SDRAM
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Traffic at LANES = 4
+     - MB/s
+   * - Scan-out, 1024 x 600 x 60 Hz x 2 B
+     - 73.7
+   * - Tile writes, 38.3 Mpixel/s x 2 B
+     - 76.7
+   * - Hold slot traffic, 7.0% of tiles held, 4 KB extra each
+     - 10.8
+   * - Total for the literal workload
+     - 161.2
+   * - SDRAM peak, 2 B x 100 MHz
+     - 200
+
+Because the byte count hides the burst overhead, we also count SDRAM cycles.
+With the rows of a tile spread over four banks, activates overlap with data,
+and we take a 32-word write burst at about 35 cycles, a 32-word read burst at
+about 38 and a 128-word scan-out burst at about 136. Scan-out then uses 1,088
+of the 2,667 cycles of an active line (39.2% averaged over the frame) and
+refresh about 0.6%. The literal workload adds 41.9% for tile writes and 6.2%
+for hold slot traffic, 87.9% in all.
+
+Host bus
+--------
+
+The bus carries at most 48 MB/s (8 bits at 48 MHz). At 38 Mpixel/s this
+allows 10.1 bits a pixel, of which the 6-byte tile header takes 0.05, so the
+payload of the throughput workload must average at most 10 bits a pixel.
+Its code tables are chosen for that.
+
+Delta streams
+-------------
+
+A delta pixel also reads its reference, 2 bytes a pixel. At 38.3 Mpixel/s
+the demand would be 227 MB/s, more than the part's 200 MB/s. In cycles a row
+of 32 delta pixels costs a write burst and a read burst (about 73 cycles), and
+60.2% of the SDRAM cycles are left after scan-out and refresh, which gives
+26.4 Mpixel/s, or 24.7 Mpixel/s once held tiles are copied. Delta streams are
+therefore bound by the SDRAM, and we state their rate as near 24 Mpixel/s.
+A lane reads the reference of row r only after its own write of row r, so a
+delta tile following another in the same lane does not wait for the rest of
+that write-back.
+
+
+Raster hold
+===========
+
+No frame may show a half-updated tile. A tile is written into the framebuffer
+only as a unit of 32 row bursts, and it starts only while the scan-out fetch
+line is outside the tile's row of tiles and the guard lines above it. A
+finished tile that may not start is written into one of its lane's hold slots
+in the SDRAM instead, and the lane goes on at once. The arbiter copies the
+slot into the framebuffer, again as a unit, once the same condition holds.
+The exact rule is in the interface document, section Raster hold.
+
+The fetch line counts through vertical blanking, and the guard of tile row 0
+is the last guard lines of blanking. When scan-out is enabled, or restarts
+after a pixel reset, the display timing starts one line ahead of those lines,
+so the first fetch is the first guard line. A unit for row 0 that started
+while scan-out was stopped then has the whole guard before line 0 is
+fetched. After a reset of the SDRAM domain alone the display timing runs on.
+Initialization takes 10,000 cycles, more than three lines, so the fetch line
+is known again before any unit can start.
+
+Guard length
+------------
+
+The guard must cover the longest time a unit (a tile write or a hold slot
+copy) can take once started. Lane traffic and copies take turns in one round
+robin in which the copy engine is the last member. A tile write can take 64
+turns of its lane, because the lane's reference reads for its next tile
+alternate with the row writes, and a copy takes 64 turns too (32 reads and 32
+writes). In the
+worst case each member has a burst of up to 38 cycles waiting at each turn,
+and the lane traffic gets 58.6% of the cycles of an active line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - LANES
+     - Longest unit, 64 x (LANES + 1) x 38 cycles / 0.586
+     - Lines of 26.67 us
+   * - 3
+     - 166 us
+     - 6.2
+   * - 4
+     - 207 us
+     - 7.8
+   * - 5
+     - 249 us
+     - 9.3
+
+A unit can start at any point of the line before the guard, which adds one
+line, so the guard must be at least 11 lines at LANES = 5. The
+``GUARD`` register resets to 12 lines, which holds for any LANES from 3 to
+5. A longer guard widens the window in which tiles are held from 34 to 44 of
+625 lines (5.4% to 7.0% of scattered tiles), which the bandwidth table above
+includes. If copies only ranked after lane traffic, a delta stream, which
+keeps all lane queues full, could hold a started copy back without bound,
+which is why the copy engine takes its turn in the round robin.
+
+Hold slots
+----------
+
+Each lane has four hold slots of 2 KB in the SDRAM, outside the framebuffer.
+A lane whose slots are all full waits. We count held tiles as a Poisson
+process. A lane finishes a literal tile every 107 us, and with scattered
+positions a tile lands in the row under the raster with probability 1/19.
+Over one hold window (32 lines plus the guard, 0.91 ms at a guard of 2 lines
+and 1.17 ms at 12) a lane therefore sees on average 0.45 or 0.58 tiles held
+for that row, and they are all released when the raster leaves it. With s
+slots the lane stalls when tile s + 1 is held in the same window, until the
+window ends, less the 13 us of slack of its spare rows. Windows start every
+32 lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Slots per lane
+     - Stall chance per window, guard 2
+     - Throughput lost, guard 2
+     - Stall chance per window, guard 12
+     - Throughput lost, guard 12
+   * - 1
+     - 7.4%
+     - 2.7%
+     - 11.5%
+     - 5.6%
+   * - 2
+     - 1.1%
+     - 0.29%
+     - 2.1%
+     - 0.75%
+   * - 3
+     - 0.12%
+     - 0.02%
+     - 0.29%
+     - 0.08%
+   * - 4
+     - 0.01%
+     - under 0.01%
+     - 0.03%
+     - under 0.01%
+
+One slot costs far more than the 0.9% margin, as the second design review
+found with its own count of 2.2% (hamlet-fbdec design review, section Second
+review). With the 12-line guard, two slots would take most of the margin and
+three would leave it nearly whole. We use four, because the slots cost only
+SDRAM rows and a 2-bit index, and four also absorb updates that gather in a
+few tile rows instead of scattering.
+
+The scoreboard and the hold slots must agree about which positions are busy.
+A reset of the core or SDRAM domain alone breaks that agreement, which the
+drain after such a reset restores (section Resets).
+
+
+Floorplan
+=========
+
+Core and die
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells, about 31,500 at the plan's mean cell size
+     - 0.70 mm\ :sup:`2`
+   * - Macros: 4 x (150,102 + 49,489) + 2 x 150,650 um\ :sup:`2`
+     - 1.10 mm\ :sup:`2`
+   * - Utilization target, cell and macro area over the core less the
+       keep-out
+     - 52%
+   * - Core area, 1.80 / 0.52 + 0.16 (the 400 x 400 um keep-out)
+     - 3.62 mm\ :sup:`2`
+   * - Core side
+     - about 1,900 um
+   * - Per side outside the core: 35 um core ring, 180 um IO cell, 70 um bond
+       pad, 70 um seal ring offset
+     - 355 um
+   * - Die side, 1,900 + 2 x 355
+     - about 2,610 um
+   * - Pad row per side, 21 x 80 um, between corner cells 1,970 um apart
+     - 1,680 um, 290 um of filler
+
+Regions
+-------
+
+Core coordinates have their origin at the south-west core corner, and north
+is up. The core stacks, from north to south, a 160 um strip, LANES bands of
+360 um and a 300 um row, which is 1,900 um at LANES = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - NE keep-out
+     - 400 x 400
+     - nothing, with a placement blockage and a routing blockage on Metal1
+       to Metal4
+   * - North strip
+     - 160 tall
+     - ``host_if`` and ``stream_parser``, under the host pads
+   * - West channel
+     - 70 wide, north of the SDRAM block
+     - ``sdram_dq`` capture and output flops beside their pads, and the DQ
+       wires south to the controller
+   * - Lane bands, lane 0 at the top
+     - 360 tall each
+     - the tile RAM just east of the west channel and the table RAM east of
+       it, both in orientation N with their pins facing south, and the lane
+       logic below the pins
+   * - East column, below the keep-out
+     - about 250 wide
+     - ``write_combiner``, ``sdram_bridge`` and ``reg_ring``
+   * - South-west corner
+     - in the south row
+     - ``sdram_ctrl``, ``sdram_phy`` and ``sdram_arbiter``, by the west and
+       south SDRAM pads
+   * - South row
+     - 300 tall
+     - the two line buffers against the south core edge east of the SDRAM
+       block, in orientation FS with their pins facing north,
+       ``scanout_fetch`` above their pins and ``scanout_display`` at the east
+       end by the display pads
+
+No macro is rotated. Over the SRAMs only Metal5 carries signals, so no route
+crosses a band north to south, and the east column carries the lane traffic
+to the combiner.
+
+Lane band height
+----------------
+
+Each macro has a 40 um halo. A 360 um band holds the 40 um halo above the tile
+RAM, the macro (191.34 um), the 40 um halo below it and an 88.7 um strip of
+lane logic under the pins. The logic of a lane (about 0.11 mm\ :sup:`2`) then
+has the strip (88.7 x 1,580 um) and the area east of the table RAM up to the
+east column (about 260 x 271 um), about 0.21 mm\ :sup:`2`, which puts the
+local density near 52% before hold buffers, clock tree and ECO space, and near
+55% with them. A 310 um band would leave a 39 um strip (about 75% in the first
+review's count). Lane 0 gives up the east end of its band to the keep-out,
+which takes about 0.03 mm\ :sup:`2` from it. Its density is the highest of the
+bands (about 60%).
+
+At LANES = 3 the stack needs 1,540 um of the 1,740 um core that 52% gives,
+and the bands grow. At LANES = 5 it needs 2,260 um against 2,050 um, so the
+bands would shrink to about 320 um and come back near the dense case above.
+LANES = 5 would therefore need a new floorplan of the lane area.
+
+
+Pads and board timing
+=====================
+
+Pin budget
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Side
+     - Signals
+     - VDD, VSS
+     - IOVDD, IOVSS
+     - Pads
+     - Contents
+   * - West
+     - 19
+     - 0
+     - 2
+     - 21
+     - SDRAM data, masks, forwarded clock
+   * - South
+     - 18
+     - 1
+     - 2
+     - 21
+     - SDRAM address, commands, ``clk_sdram``
+   * - East
+     - 17
+     - 2
+     - 2
+     - 21
+     - display, ``clk_pixel``
+   * - North
+     - 18
+     - 1
+     - 2
+     - 21
+     - host bus, ``clk_core``, ``clk_host``, ring, reset, test
+   * - Total
+     - 72
+     - 4
+     - 8
+     - 84
+     -
+
+The pad order, cells and budgets of the ports are in the interface
+document, section Ports. Chip select and clock enable of the part are tied on
+the board.
+
+SDRAM read capture
+------------------
+
+The part drives read data 6.0 ns after the forwarded clock edge. That edge is
+late by the path from the ``clk_sdram`` pad out to the ``sdram_clk`` pin, and
+the data come back through an input pad, so they reach the chip well into the
+next cycle. We count at the slow corner with 5% derate, from a ``clk_sdram``
+pad edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ns
+   * - ``clk_sdram`` input pad and one buffer to the ``sdram_clk`` output pad
+     - 0.4
+   * - ``sdram_clk`` output pad into 10 pF
+     - 4.3
+   * - Part, data valid after its clock edge
+     - 6.0
+   * - ``sdram_dq`` input pad, falling bit
+     - 0.8
+   * - Data at the capture flops
+     - 11.5
+   * - Setup uncertainty and flop setup
+     - 0.4
+   * - Capture clock latency needed, 11.5 + 0.4 - 10.0, derated early by 5%
+     - 1.9 / 0.95 = 2.0
+
+``sdram_clk`` is taken from the clock pad ahead of the tree, and the capture
+flops sit beside the ``sdram_dq`` pads on a late leaf with at least 2.5 ns of
+latency at the slow corner, which leaves about 0.4 ns of setup slack. The
+input pad figure assumes a fast board edge. The kit's slow-corner data give
+the pad 0.7 ns for a 0.12 ns edge and 1.2 ns for a 1.2 ns edge, and the slower
+edge would need about 2.4 ns of latency, which the 2.5 ns leaf still covers
+with little slack. The sign-off timing of the ``sdram_dq`` inputs decides. At
+the fast corner the forwarded edge reaches the part about 2.2 ns after the pad
+edge, the data stay 2.5 ns beyond it and cross the input pad in about 0.3 ns,
+while the capture leaf shrinks to about 1.4 ns, which leaves about 3 ns of
+hold margin. If the offset cannot be built, the fallback is a feedback clock
+read back from the ``sdram_clk`` pad.
+
+The PHY retimes the captured data once more, and read data reach the arbiter
+five edges after the READ command.
+
+The command, address, mask and write data outputs leave from pad registers
+and arrive about 6 ns before the part needs them at the slow corner. At the
+fast corner their path is about as fast as the forwarded clock, so they need
+hold delay cells against the 0.8 ns hold at the part.
+
+Display delay chain
+-------------------
+
+The display data change at both edges of ``clk_pixel`` and leave through the
+same DDR mux structure and pad type as ``disp_clk``. ``disp_clk`` passes a
+fixed delay chain so that its edges fall inside the data eye with the 1.5 ns
+setup and hold the panel needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Bound
+     - Chain delay
+   * - Setup at the fast corner
+     - at least 2.9 ns
+   * - Hold at the slow corner, where the ``clk_pixel`` pad shortens the low
+       phase to 10.5 ns
+     - at most 8.0 ns
+   * - Aim, typical (fast and slow at the kit's delay-gate ratios)
+     - 4.6 ns (about 3.3 fast, 7.1 slow)
+
+The chain is bounded by a minimum and a maximum delay constraint. The aim
+leaves 0.4 ns at the fast bound and 0.9 ns at the slow bound.
+
+
+Power grid
+==========
+
+The core ring is on TopMetal1 and TopMetal2 and is fed only from the two VDD
+and two VSS pads. TopMetal1 carries vertical straps and TopMetal2 horizontal
+straps. Metal5 straps run across each SRAM's Metal4 supply pins, and Metal1
+carries the followpins.
+
+Static IR drop must stay within 3% of 1.2 V, 36 mV on each rail. The design
+has one level, and the whole budget is split between the pads, the ring and
+the straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the path
+     - mV per rail
+   * - Pad cell and its connection to the ring
+     - 6
+   * - Core ring
+     - 10
+   * - TopMetal1 and TopMetal2 straps
+     - 10
+   * - Metal5 straps, vias and Metal1 followpins
+     - 10
+   * - Total
+     - 36
+
+DC current density stays within the LEF limits. The strap widths are set in
+the power grid script, and the current comes from the activity of the
+throughput workload.
+
+
+Clock trees
+===========
+
+* ``clk_core`` from the north pad to the north strip, the lanes and the east
+  column. The SRAM clock pins are on the register tree, at the same latency
+  as the flops around them.
+* ``clk_sdram`` from the south pad to the south-west block, the west channel
+  and the line buffer write ports. The read capture flops are the one
+  planned offset (section SDRAM read capture).
+* ``clk_pixel`` from the east pad to ``scanout_display`` and the line buffer
+  read ports.
+* Small trees for ``clk_host`` in the north strip and ``clk_ring`` by the
+  ring pins.
+
+``sdram_clk`` leaves the ``clk_sdram`` pad ahead of the tree and
+``disp_clk`` leaves through the delay chain beside the display pads.
+
+
+Test
+====
+
+The design has full scan. Every flop except the first stage of each
+synchronizer is a scan flop, and the flops are stitched by location after
+global placement into four chains of about equal length. A chain crosses from
+one clock tree to another only through a lockup latch. In test mode
+``host_data[3:0]`` are the scan inputs and ``disp_data[3:0]`` the scan
+outputs, through a mux ahead of each output pad. ``scan_en`` drives a buffer
+tree. The clock gates are held open in test mode.
+
+The chains are shifted at 20 MHz on ``clk_scan``. A simulation shifts a
+pattern through each chain and checks it at the outputs.
+
+
+ECO
+===
+
+After sign-off the driver moves to saturating deltas. Every lane then clamps
+each channel of a delta pixel at 0 and at its maximum (31, 63, 31) instead
+of wrapping. The change is confined to the ``delta_channel`` modules. A
+clamp needs a carry and sign test and a forcing gate per bit, about 10
+instances per channel, about 120 instances at LANES = 4 against the limit
+of 1% (315). The ECO is made on the signed-off database with the outline,
+pads, macros and the placement of unchanged cells kept. It is proved
+equivalent to the patched RTL and meets all limits of this specification.
+
+
+Sizing
+======
+
+The first synthesis sets LANES within 3 to 5, nearest 31,500 cells. The cell
+counts of the first synthesis are in the run records.
