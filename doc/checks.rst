@@ -1,0 +1,96 @@
+======
+Checks
+======
+
+Besides sign-off, we run two checks of our own in the simulator. The first
+starts the whole chip from unknown state and checks that a reset leaves every
+control output defined and quiet. The second shifts a pattern through the four
+scan chains of the placed netlist, since sign-off does not trace the chains.
+Both use the PDK's cell, IO and SRAM models where they are installed, and the
+delay cell model in ``tb/models``.
+
+Each script exits non-zero on any miss, and also when a tool, a model, the
+netlist or the result line is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 20 28
+
+   * - Check
+     - What it does
+     - How to run
+     - Seen to fail on
+   * - Four-state reset (``scripts/four_state_check.sh``, bench in
+       ``tests/four_state``)
+     - All inputs and flops start at X. The five clocks run at their
+       functional periods. ``rst_n`` is held low for the minimum of 8
+       ``clk_ring`` cycles with ``test_mode``, ``scan_en``, ``host_valid``
+       and ``ring_in`` low and ``sdram_dq`` undriven, then released. From
+       20 ns after the assertion to the release, and again for 2 us after
+       a 2 us settling window, every 0.5 ns: ``host_ready`` and
+       ``ring_out`` low, the SDRAM pins at NOP with ``sdram_dqm`` high and
+       ``sdram_dq`` released, ``disp_de``, the syncs and ``disp_data`` low,
+       ``sdram_clk`` and ``disp_clk`` known. The second window still falls
+       in the stopped stream, disabled scan-out and 100 us SDRAM
+       initialization that follow ``rst_n``, so the same values apply.
+     - ``make four-state`` for the RTL, ``make four-state
+       CHECK_NETLIST=FILE`` for a netlist
+     - An RTL copy with the reset of ``host_ready_reg`` removed
+       (``tests/four_state/make_reset_mutant.py``): ``MISS in reset:
+       host_ready is x at 21.000 ns, must be 0``, exit 1. A netlist
+       synthesized from an RTL copy with the reset of the SDRAM
+       controller's ``init_state`` removed: ``MISS after reset:
+       sdram_ras_n is x at 2801.000 ns, must be 1``, and the same for
+       ``sdram_cas_n``, ``sdram_we_n`` and ``sdram_dqm``, exit 1.
+   * - Scan shift (``scripts/scan_shift_check.sh``, bench and helpers in
+       ``tests/scan_shift``)
+     - ``trace_chains.py`` follows each chain from the ``host_data[c]``
+       input pad through the SCD pins (buffers, inverters and lockup
+       latches allowed) and fails on a fork, a loop, a chain that does not
+       reach ``disp_data[c]``, a scan flop outside the chains, a plain flop
+       other than a synchronizer first stage, an SCE pin off ``scan_en``, a
+       change of clock tree without a lockup latch, or a chain count other
+       than four. The lengths it finds are compared with the placement
+       log's chain report where there is one. The bench then sets
+       ``test_mode``, ``scan_en`` and ``rst_n`` high, runs ``clk_core`` at
+       20 MHz and shifts 16 bits of a walking one, their inverse and then
+       pseudo-random bits into each chain. It compares ``disp_data[3:0]``
+       bit by bit once each chain's length has passed, at least 257 bits a
+       chain. Any mismatch or X fails.
+     - ``make scan-shift`` for the newest netlist in ``build/layout``, or
+       with ``CHECK_NETLIST=FILE``
+     - A placed test netlist of 1,415 scan flops, with one flop taking its
+       scan input from two flops back
+       (``tests/scan_shift/make_chain_mutant.py``): ``chain 1 forks at net
+       q482``, ``96 scan flops are in no chain``, ``layout reports 354
+       flops, trace finds 258``, exit 1. The same netlist with that flop's
+       ``RESET_B`` tied low (``--kind reset``), which the trace accepts:
+       ``chain 1: 354 flops, 257 bits compared, 135 mismatches``, exit 1.
+       The synthesized netlist with every flop swapped and stitched into
+       four chains, and one lockup latch bypassed by hand: ``chain 3
+       changes clock tree at u_clocks.u_reset_host.sync_stage2_reg$_DFF_PN0_
+       without a lockup latch``, exit 1.
+
+Limits
+======
+
+* The RTL run is optimistic about X. A ``case`` on an unknown state takes no
+  branch, so the RTL copy with ``init_state`` left unreset passes and only
+  the netlist run catches it. The four-state check must therefore run on
+  the synthesized or placed netlist as well as on the RTL.
+* ``sdram_a`` and ``sdram_ba`` are only counted when unknown, not failed,
+  because the part ignores them during NOP.
+* ``sdram_dq`` is required to stay released through the whole run because
+  no write can happen during SDRAM initialization. Release after a write
+  burst is left to the testbench.
+* The scan bench runs the PDK's cell models without delays. It proves the
+  chain order, lengths and the scan-out path, not shift timing, and the
+  lockup latches are checked only for their place and clock, since every
+  domain shifts on the same ``clk_core`` net. A simulator that lets a flop
+  output change before a later branch of the same clock has fired loses
+  bits on these models; ours shifted two flops correctly behind 8 and 40
+  buffers of clock skew, and the bench relies on that.
+* Capture is not simulated, and no fault coverage is measured.
+* The tracer recognizes buffers, inverters and delay cells by their
+  ``sg13g2_buf``, ``sg13g2_inv`` and ``sg13g2_dlygate`` names, and the
+  synchronizer first stages by ``sync_stage1`` in the instance name.
