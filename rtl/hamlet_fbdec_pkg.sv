@@ -2,7 +2,7 @@
 package hamlet_fbdec_pkg;
 
   // SIZING
-  localparam int LANES = 4;
+  localparam int LANES = 3;  // set by the first synthesis, see the specification
   localparam int LANE_BITS = 3;
 
   // TILES AND FRAMEBUFFER
