@@ -1,0 +1,89 @@
+# SYNTHESIS, EQUIVALENCE AND SIMULATION TOOLS
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+LAYPNR ?= laypnr
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# The corner cell has Liberty only in this file, whose other cells differ from the slow ones.
+CORNER_LIBERTY := $(KIT_REF)/sg13g2_io/lib/sg13g2_io_dummy.lib
+
+RTL_FILES ?= rtl/hamlet_fbdec_pkg.sv $(filter-out rtl/hamlet_fbdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# SYNTHESIS
+
+SYNTH_DIR ?= build/synth
+SYNTH_THREADS ?= 8
+SYNTH_NETLIST := $(SYNTH_DIR)/hamlet_fbdec.v
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/board.tcl $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl_files.txt
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl_files.txt $(SYNTH_THREADS) \
+		2> $(SYNTH_DIR)/synth.log
+
+.PHONY: synth synth-units
+synth: $(SYNTH_NETLIST)
+
+# Cell counts by unit come from a build that keeps the units apart. Its netlist is not used.
+synth-units: tools/synth.tcl constraints/func.sdc constraints/board.tcl $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)/units
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/units/rtl_files.txt
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/units $(SYNTH_DIR)/units/rtl_files.txt $(SYNTH_THREADS) units \
+		2> $(SYNTH_DIR)/units/synth.log
+
+# EQUIVALENCE
+
+# The reference cannot show a cell pin that drives an inout port, so it takes the bidirectional pad from its own
+# model as a three-state driver, and the netlist copy has that pad written out in cells the same way. The
+# reference keeps every box, as the netlist keeps the pads by dont_touch. eqcheck refuses paths through symbolic
+# links and inputs in its own folder, so it runs in the real folder with its inputs one level below.
+EQ_DIR ?= build/eqcheck
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_THREADS ?= 2
+EQ_WALL_S ?= 3600
+empty :=
+comma := ,
+EQ_LIBERTY = $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBERTY)))
+
+.PHONY: eqcheck
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)/in
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top hamlet_fbdec $(addprefix --lib ,$(SLOW_LIBERTY) $(CORNER_LIBERTY)) \
+		--three-state --all-boxes --build-library work \
+		-o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/reference.findings \
+		tools/eqcheck/sg13g2_IOPadInOut30mA.v $(RTL_FILES) 2> $(EQ_DIR)/reference.log
+	python3 tools/eqcheck/inline_pads.py $(EQ_NETLIST) $(EQ_DIR)/in/hamlet_fbdec.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@LIBERTY@|$(EQ_LIBERTY)|' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_WALL_S)|' \
+		tools/eqcheck/hamlet_fbdec.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+
+# SIMULATION
+
+SIM_LIST ?= tb/files.f
+SIM_TOP ?= tb_hamlet_fbdec
+SIM_SEED ?= 1
+SIM_DIR ?= build/sim
+
+.PHONY: sim
+sim:
+	mkdir -p $(SIM_DIR)
+	$(POPPY) sim -f $(SIM_LIST) --top $(SIM_TOP) --seed $(SIM_SEED) > $(SIM_DIR)/sim.log
+
+
+# LAYOUT
+# Stage scripts in flow/ hold OpenROAD commands only; this is the program that runs them.
+PNR_RUN = $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# PROJECT CHECKS
+SIM_FOURSTATE ?= $(POPPY) sim --threads 2 -f
+SIM_SCAN ?= $(POPPY) sim --threads 2 -f
+CHECK_NETLIST ?=
