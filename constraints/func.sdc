@@ -1,0 +1,113 @@
+# CLOCKS
+
+create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_sdram -period 10.000 [get_ports clk_sdram]
+create_clock -name clk_pixel -period 22.222 [get_ports clk_pixel]
+create_clock -name clk_host -period 20.833 [get_ports clk_host]
+create_clock -name clk_ring -period 100.000 [get_ports clk_ring]
+
+# forwarded clocks
+# The disp_clk mux also passes clock_on_reg, whose clock-to-output would give disp_clk a second, early source
+# path. Both forwarded clocks therefore follow combinational paths only.
+create_generated_clock -name sdram_clk -source [get_ports clk_sdram] -master_clock clk_sdram -combinational [get_ports sdram_clk]
+create_generated_clock -name disp_clk -source [get_ports clk_pixel] -master_clock clk_pixel -combinational [get_ports disp_clk]
+
+set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.300 [get_clocks {clk_sdram sdram_clk}]
+set_clock_uncertainty -setup 0.667 [get_clocks {clk_pixel disp_clk}]
+set_clock_uncertainty -setup 0.625 [get_clocks clk_host]
+set_clock_uncertainty -setup 3.000 [get_clocks clk_ring]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    # A flow reads this file again once the tree is built, and the estimates below would otherwise stay.
+    unset_clock_latency -source [get_clocks {sdram_clk disp_clk}]
+} else {
+    # Ideal forwarded clocks would leave out the pads and the display delay line. Until the tree is built these
+    # slow-corner estimates stand in: clock pad and output pad for sdram_clk, and the delay line and DDR mux as
+    # well for disp_clk.
+    set_clock_latency -source 4.7 [get_clocks sdram_clk]
+    set_clock_latency -source 12.0 [get_clocks disp_clk]
+}
+
+# TEST MODE
+
+# test_mode and scan_en are held low on the board in normal operation, so the clock muxes pass the functional
+# clocks and neither pin is timed.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/board.tcl
+
+# HOST BUS
+
+set host_inputs [get_ports {host_data[*] host_valid}]
+set_input_delay -clock clk_host -max 16.833 $host_inputs
+set_input_delay -clock clk_host -min 2.000 $host_inputs
+set_output_delay -clock clk_host -max 8.833 [get_ports host_ready]
+set_output_delay -clock clk_host -min 0.000 [get_ports host_ready]
+
+# SDRAM
+
+set sdram_outputs [get_ports {sdram_ras_n sdram_cas_n sdram_we_n sdram_ba[*] sdram_a[*] sdram_dqm[*] sdram_dq[*]}]
+set_output_delay -clock sdram_clk -max 1.500 $sdram_outputs
+set_output_delay -clock sdram_clk -min -0.800 $sdram_outputs
+
+# Read data are captured by the u_sdram_phy capture registers one clk_sdram edge after they are due. Those flops
+# sit on a late leaf of the clk_sdram tree, which the sign-off configuration lists as a timing offset.
+set_input_delay -clock sdram_clk -max 6.000 [get_ports {sdram_dq[*]}]
+set_input_delay -clock sdram_clk -min 2.500 [get_ports {sdram_dq[*]}]
+
+# DISPLAY
+
+set display_outputs [get_ports {disp_data[*] disp_de disp_hsync disp_vsync}]
+set_output_delay -clock disp_clk -max 1.500 $display_outputs
+set_output_delay -clock disp_clk -min -1.500 $display_outputs
+set_output_delay -clock disp_clk -clock_fall -add_delay -max 1.500 $display_outputs
+set_output_delay -clock disp_clk -clock_fall -add_delay -min -1.500 $display_outputs
+
+# The panel samples each half pixel at the disp_clk edge that follows the clk_pixel edge launching it, since the
+# delay line moves disp_clk into the middle of the data. Setup is checked at that same edge, and hold then falls
+# on the edge before it. The half-period checks between opposite edges keep their defaults.
+set_multicycle_path 0 -setup -rise_from [get_clocks clk_pixel] -rise_to [get_clocks disp_clk]
+set_multicycle_path 0 -setup -fall_from [get_clocks clk_pixel] -fall_to [get_clocks disp_clk]
+
+# delay line ends
+set delay_stages {}
+foreach cell [get_cells -filter "ref_name == sg13g2_dlygate4sd3_1" u_scanout.u_display.u_clock_delay.*] {
+    lappend delay_stages [get_full_name $cell]
+}
+set delay_stages [lsort -dictionary $delay_stages]
+set delay_in [get_pins [lindex $delay_stages 0]/A]
+set delay_out [get_pins [lindex $delay_stages end]/X]
+
+# The delay line must give at least 2.9 ns at the fast corner for setup at the panel, and at most 8.0 ns at the
+# slow corner for hold at the falling edge. These bounds report the chain of fixed cells at each corner.
+set_min_delay 2.900 -from $delay_in -to $delay_out
+set_max_delay 8.000 -from $delay_in -to $delay_out
+
+# RING
+
+# The ring has no board figure. ring_in changes between 5 and 80 ns after the rising edge of clk_ring, and
+# ring_out must settle within 40 ns of that edge, which leaves the next node 20 ns of setup.
+set_input_delay -clock clk_ring -max 80.000 [get_ports ring_in]
+set_input_delay -clock clk_ring -min 5.000 [get_ports ring_in]
+set_output_delay -clock clk_ring -max 60.000 [get_ports ring_out]
+set_output_delay -clock clk_ring -min 0.000 [get_ports ring_out]
+
+# CROSSINGS
+
+# The functional clocks are asynchronous, and every crossing passes a synchronizer, a Gray-coded pointer or a word
+# held while its flag crosses. Each is bounded by the shorter of the two periods and has no hold check.
+set domain_periods {clk_core 8.695 clk_sdram 10.000 clk_pixel 22.222 clk_host 20.833 clk_ring 100.000}
+dict for {source source_period} $domain_periods {
+    dict for {destination destination_period} $domain_periods {
+        if {$source eq $destination} {
+            continue
+        }
+        set_max_delay [expr {min($source_period, $destination_period)}] -ignore_clock_latency \
+            -from [get_clocks $source] -to [get_clocks $destination]
+        set_false_path -hold -from [get_clocks $source] -to [get_clocks $destination]
+    }
+}

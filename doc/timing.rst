@@ -1,0 +1,371 @@
+======
+Timing
+======
+
+hamlet-fbdec runs on five clocks, each from its own pad and asynchronous to the
+others. Two more clocks leave the chip: ``sdram_clk`` is the ``clk_sdram`` pad
+clock taken ahead of its tree, and ``disp_clk`` is the pixel clock through a
+fixed delay line. The constraints are written per mode, ``constraints/func.sdc``
+and ``constraints/shift.sdc``, and both read ``constraints/board.tcl`` for the
+drivers, loads, derates and the reset bound. Every port is timed at its pin,
+against the clock edge at the clock's own pin, since every port has a pad.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Mode
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+   * - ``clk_core``
+     - port ``clk_core``
+     - func
+     - 8.695
+     - 0.261
+     - 0.050
+   * - ``clk_sdram``
+     - port ``clk_sdram``
+     - func
+     - 10.000
+     - 0.300
+     - 0.050
+   * - ``sdram_clk``
+     - port ``sdram_clk``, generated from ``clk_sdram``
+     - func
+     - 10.000
+     - 0.300
+     - 0.050
+   * - ``clk_pixel``
+     - port ``clk_pixel``
+     - func
+     - 22.222
+     - 0.667
+     - 0.050
+   * - ``disp_clk``
+     - port ``disp_clk``, generated from ``clk_pixel``
+     - func
+     - 22.222
+     - 0.667
+     - 0.050
+   * - ``clk_host``
+     - port ``clk_host``
+     - func
+     - 20.833
+     - 0.625
+     - 0.050
+   * - ``clk_ring``
+     - port ``clk_ring``
+     - func
+     - 100.000
+     - 3.000
+     - 0.050
+   * - ``clk_scan``
+     - port ``clk_core``
+     - shift
+     - 50.000
+     - 1.500
+     - 0.050
+
+The setup uncertainty is 3% of each period. Cells and nets are derated by 5%
+early and late in both modes.
+
+Both forwarded clocks are generated clocks on their output ports that follow
+combinational paths only. The ``disp_clk`` mux takes ``clock_on_reg`` on its
+data input, and a source path through that register's clock-to-output would
+give ``disp_clk`` an early latency that skips the delay line. On the
+synthesized netlist that moved the display setup check by about 6 ns.
+
+Once the clock tree is built (``clock_tree_built`` set), every clock is
+propagated. Before that the forwarded clocks would be ideal and would leave out
+the pads and the delay line, so ``func.sdc`` gives them a source latency that
+stands in until the tree exists: 4.7 ns for ``sdram_clk`` (clock pad and
+output pad into 10 pF at the slow corner, from the specification) and 12.0 ns
+for ``disp_clk`` (clock pad, delay line, DDR mux and output pad). A flow that
+reads the file again after the tree drops both, and sign-off never sees them.
+
+Modes
+=====
+
+In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so
+every clock mux passes its functional clock. In ``shift`` both are held at 1,
+so every domain runs on ``clk_core`` and every scan flop reads its scan input.
+Only ``clk_scan`` is defined in ``shift``. The functional clock pins are then
+plain inputs, and they take the tester budget like every other pin.
+
+Board
+=====
+
+Every input is driven by sg13g2_buf_8 and every output loads 10 pF, with one
+exception. ``sdram_dq`` is given a 1.0 ns transition at the pin instead of a
+driving cell, because the SDRAM's 6.0 ns access time already holds its drive
+into the board load. On the first synthesized netlist at the slow corner, a
+buf_8 driving the 10 pF of the port took 5.09 ns and left a 6.5 ns edge, after
+which the input pad's falling delay was 5.44 ns instead of 1.27 ns. That load
+would be counted twice, and the read path would lose about 9 ns.
+
+Port budgets
+============
+
+All budgets count from the clock edge at the pin. The SDRAM and display budgets
+count from the forwarded clock at its own output pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Min (ns)
+     - Max (ns)
+   * - ``host_data[7:0]``, ``host_valid``
+     - in
+     - ``clk_host``
+     - 2.0
+     - 16.833
+   * - ``host_ready``
+     - out
+     - ``clk_host``
+     - 0.0
+     - 8.833
+   * - ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba``,
+       ``sdram_a``, ``sdram_dqm``, ``sdram_dq``
+     - out
+     - ``sdram_clk``
+     - -0.8
+     - 1.5
+   * - ``sdram_dq[15:0]``
+     - in
+     - ``sdram_clk``
+     - 2.5
+     - 6.0
+   * - ``disp_data[11:0]``, ``disp_de``, ``disp_hsync``, ``disp_vsync``
+     - out
+     - ``disp_clk``, both edges
+     - -1.5
+     - 1.5
+   * - ``ring_in``
+     - in
+     - ``clk_ring``
+     - 5.0
+     - 80.0
+   * - ``ring_out``
+     - out
+     - ``clk_ring``
+     - 0.0
+     - 60.0
+   * - every input but ``clk_core``, ``rst_n`` and ``test_mode``, in ``shift``
+     - in
+     - ``clk_scan``
+     - 0.0
+     - 15.0
+   * - every output, in ``shift``
+     - out
+     - ``clk_scan``
+     - 0.0
+     - 15.0
+
+The ring has no board figure. We let ``ring_in`` change between 5 and 80 ns
+after the rising edge of ``clk_ring`` and require ``ring_out`` to settle
+within 40 ns of that edge (an output delay of 60 ns), so a node that meets its
+own output budget leaves the next one 20 ns of setup at 10 MHz. The same entry
+has to stand in the sign-off configuration as a port budget.
+
+In ``shift`` the scan inputs are ``host_data[3:0]`` and the scan outputs
+``disp_data[3:0]``. The other pins take the same 0 to 15 ns tester budget
+against ``clk_scan``, because they still carry paths in the shift netlist before
+the chains are stitched, and those paths must not be left unconstrained.
+
+Exceptions
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - both
+     - board straps in ``func``, held high by the tester in ``shift``
+   * - ``set_max_delay 8.695 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_n``
+     - both
+     - asynchronous assertion into the reset and soft reset synchronizers,
+       and in test mode into every domain reset. Release is timed by the
+       synchronizers, so only the assertion is bounded, to one core period.
+   * - ``set_max_delay -ignore_clock_latency`` of the shorter period and
+       ``set_false_path -hold`` between each ordered pair of the five
+       functional clocks
+     - func
+     - the clocks are asynchronous, and every crossing passes a synchronizer,
+       a Gray-coded pointer or a word held while its flag crosses. The bound
+       keeps Gray pointer bits and held words within one cycle of either
+       side.
+   * - ``set_multicycle_path 0 -setup`` from ``clk_pixel`` rise to
+       ``disp_clk`` rise, and fall to fall
+     - func
+     - the panel samples each half pixel at the ``disp_clk`` edge that
+       follows the ``clk_pixel`` edge that launched it. Hold then falls on
+       the edge before, and the half-period checks between opposite edges
+       keep their defaults.
+   * - ``set_min_delay 2.9`` and ``set_max_delay 8.0`` across the display
+       delay line
+     - func
+     - the window that the panel's setup (fast corner) and hold at the
+       falling edge (slow corner) leave for the chain
+
+The SDRAM read capture registers in ``u_sdram_phy`` are clocked from a late
+leaf of the ``clk_sdram`` tree. This is not an SDC exception, and the sign-off
+configuration lists those registers as a timing offset.
+
+The display multicycle paths are inside one clock family, so they need a check
+of their own. The testbench's panel receiver is to sample ``disp_data`` at both
+edges of ``disp_clk`` through the delay cell's model and compare every pixel
+with the reference model. That coverage has not been checked yet.
+
+SDRAM read capture
+==================
+
+Read data are due at the edge three cycles after READ and captured by
+``clk_sdram`` one edge later. The pad delays below come from static timing of
+the first synthesized netlist with ideal clocks, at the slow corner with the
+5% late derate (the run is described under Results).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slow (ns)
+   * - clock pad, then ``sdram_clk`` output pad into 10 pF (plan figure 0.4,
+       output pad measured 4.42 rising)
+     - 4.8
+   * - SDRAM access time after its clock edge
+     - 6.0
+   * - ``sdram_dq`` input pad, falling bit with a 1.0 ns edge
+     - 1.27
+   * - arrival at the capture flops after the ``clk_sdram`` pad edge
+     - 12.1
+   * - next capture edge, less 0.3 ns of uncertainty and 0.1 ns of setup
+     - 9.6
+
+The capture flops therefore need at least about 2.5 ns more clock latency than
+the mean of the ``clk_sdram`` tree, which is the planned late leaf. A leaf of
+exactly 2.5 ns leaves nothing, so it should be built for 2.8 ns or more. At the fast corner the input pad takes 0.04 ns on a rising bit and the
+output pad 1.94 ns, so the data change 2.5 ns after the next edge arrives about
+4.7 ns after the pad edge, against a capture leaf near 1.2 ns. Hold keeps about
+3 ns.
+
+Display delay line
+==================
+
+Data, strobes and ``disp_clk`` leave through the same mux cell and the same pad
+type, so their common delays cancel and the window depends on the delay line
+D. The data mux switches on ``clk_pixel`` and the clock mux on ``clk_pixel``
+after D, so each panel edge falls D after the data change (less the
+clock-to-output of the DDR registers, which only the rising half sees). Setup
+at the panel needs D of at least 1.5 ns, plus 0.667 ns of uncertainty and the
+5% derate on the pad and mux paths, which gives the 2.9 ns at the fast corner.
+Hold at the falling edge lasts until the next rising edge of ``clk_pixel``. The
+slow corner's low phase at the pad is 10.5 ns, so D may be at most
+10.5 - 1.5 - 0.05 less the derate on the paths, which is the 8.0 ns bound.
+
+The line holds 12 sg13g2_dlygate4sd3_1 cells. Static timing of the
+synthesized netlist gives it 8.03 ns at the slow corner with the late derate
+and 2.91 ns at the fast corner with the early derate. The minimum bound holds
+by 0.01 ns and the maximum bound fails by 0.03 ns. The ratio of slow to fast
+delay of this cell (2.76 with derates) equals the ratio of the bounds, so no
+number of these cells fits inside both. The line needs a cell mix with a
+smaller spread, or the bounds need to be derived again from the port checks,
+which are what the panel sees.
+
+Results
+=======
+
+The figures in this document come from the first full-chip synthesis at the real clocks (slow-corner Liberty,
+constraints of ``func``, RTL as of 04:51 UTC on the day of the run), followed by static timing of its netlist
+with ideal clocks and no wire parasitics at the slow and fast corners. The netlist has 74,748 cells, 15,025 of
+them registers. A second build that kept the units apart, only to count them, gave 75,740 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``u_lane[k]`` (decode_lane, each of 4)
+     - 12,365
+     - 2,336
+   * - ``u_bridge`` (sdram_bridge)
+     - 7,183
+     - 1,679
+   * - ``u_arbiter`` (sdram_arbiter)
+     - 6,872
+     - 1,450
+   * - ``u_parser`` (stream_parser)
+     - 5,668
+     - 997
+   * - ``u_scanout`` (scanout)
+     - 1,751
+     - 378
+   * - ``u_ring`` (reg_ring)
+     - 1,646
+     - 462
+   * - ``u_combiner`` (write_combiner)
+     - 1,539
+     - 268
+   * - ``u_sdram_ctrl``
+     - 902
+     - 241
+   * - ``u_host_if``
+     - 422
+     - 116
+   * - ``u_sdram_phy``
+     - 95
+     - 83
+   * - ``u_clocks`` (clocks_resets)
+     - 45
+     - 18
+   * - top: pads and scan output muxes
+     - 157
+     - 0
+
+The worst setup slack of each clock by the synthesis timing (ideal clocks, wires by fan-out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Worst setup slack (ns)
+     - Endpoint
+   * - ``clk_core``
+     - +0.14
+     - ``u_lane[2]`` tile port ring count, from the pool's allocation head
+   * - ``clk_sdram``
+     - -0.60
+     - ``u_arbiter`` command row, from a queue head
+   * - ``clk_pixel``
+     - +7.30
+     - ``rst_n`` into the pixel reset synchronizer
+   * - ``clk_host``
+     - +2.30
+     - ``host_data`` input registers
+   * - ``clk_ring``
+     - +6.26
+     - ring crossing reset synchronizer, from the core reset
+   * - ``sdram_clk``
+     - +2.20
+     - ``sdram_dq`` outputs
+   * - ``disp_clk``
+     - +3.19
+     - ``disp_data`` outputs
+
+The synthesis estimate of the layout puts the worst path 0.40 ns over the core period, on ``rst_n`` through
+the test-mode reset muxes to every reset pin, which is the bound of the reset in ``shift``. The read capture
+paths from ``sdram_dq`` are not timed in synthesis, because the late leaf exists only after layout. In the
+static timing of the netlist the reset, crossing and clock paths are dominated by nets that synthesis leaves
+unbuffered for the layout, so their slacks there say nothing yet.
