@@ -1,0 +1,17 @@
+// Bidirectional pad with 30 mA drive.
+module pad_inout (
+  inout  wire  pad,
+  input  logic from_core,
+  input  logic output_enable,
+  output logic to_core
+);
+
+  // The supply pins are left out because the pad ring abutment connects them.
+  sg13g2_IOPadInOut30mA u_cell (
+    .pad    (pad),
+    .c2p    (from_core),
+    .c2p_en (output_enable),
+    .p2c    (to_core)
+  );
+
+endmodule

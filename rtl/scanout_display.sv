@@ -1,0 +1,367 @@
+// Display timing, line buffer read and 12-bit DDR panel output, pixel clock.
+module scanout_display #(
+  parameter int CLOCK_DELAY_STAGES = 12
+) (
+  input  logic             clk_pixel,
+  input  logic             rst_pixel_n,
+  input  logic             crossing_rst_n,   // scan-out crossing reset, pixel side
+
+  // CONFIGURATION, STATIC
+  input  logic             scanout_enable,
+  input  logic [10:0]      h_active,
+  input  logic [11:0]      h_total,
+  input  logic [11:0]      h_sync_start,
+  input  logic [11:0]      h_sync_end,
+  input  logic [9:0]       v_active,
+  input  logic [9:0]       v_total,
+  input  logic [9:0]       v_sync_start,
+  input  logic [9:0]       v_sync_end,
+  input  logic [5:0]       guard,
+
+  // LINE REQUESTS TO THE SDRAM DOMAIN
+  output logic             request_toggle,
+  output logic [9:0]       request_line,
+  input  logic             done_toggle,
+  input  logic [9:0]       done_line,       // held while done_toggle is in flight
+
+  // LINE BUFFER READ PORTS
+  output logic [1:0]       read_enable,
+  output logic [8:0]       read_address,
+  input  logic [1:0][31:0] read_data,
+
+  // PANEL
+  output logic             disp_clk,
+  output logic             disp_de,
+  output logic             disp_hsync,
+  output logic             disp_vsync,
+  output logic [11:0]      disp_data,
+
+  // STATUS
+  output logic             late_line,        // one cycle
+  output logic             dropped           // one cycle
+);
+
+  // ENABLE
+  logic enabled;
+
+  sync_bit u_enable_sync (
+    .clk   (clk_pixel),
+    .rst_n (rst_pixel_n),
+    .d     (scanout_enable),
+    .q     (enabled)
+  );
+
+  // TIMING GENERATOR
+  // While disabled the counters wait GUARD lines ahead of the end of the frame, so the
+  // first requests after an enable walk the fetch line through the guard lines.
+  logic [11:0] h_count_reg;
+  logic [9:0]  v_count_reg;
+  logic        frame_started_reg;
+  logic [9:0]  v_start;
+  logic        line_start;
+  logic        last_line;
+
+  assign v_start = v_total - 10'd1 - {4'd0, guard};
+  assign line_start = enabled && h_count_reg == 12'd0;
+  assign last_line = v_count_reg == v_total - 10'd1;
+
+  always_ff @(posedge clk_pixel or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      h_count_reg <= '0;
+      v_count_reg <= '0;
+      frame_started_reg <= 1'b0;
+    end else if (!enabled) begin
+      h_count_reg <= '0;
+      v_count_reg <= v_start;
+      frame_started_reg <= 1'b0;
+    end else if (h_count_reg == h_total - 12'd1) begin
+      h_count_reg <= '0;
+      if (last_line) begin
+        v_count_reg <= '0;
+        frame_started_reg <= 1'b1;
+      end else begin
+        v_count_reg <= v_count_reg + 10'd1;
+      end
+    end else begin
+      h_count_reg <= h_count_reg + 12'd1;
+    end
+  end
+
+  // LINE REQUESTS
+  // Every line start asks for the next line, blanking lines included. Line l goes
+  // into buffer l[0], and each buffer remembers which line it was last asked for.
+  logic [9:0]      next_line;
+  logic [1:0][9:0] expected_line_reg;
+  logic [1:0]      buffer_ready_reg;
+  logic            done_synced;
+  logic            done_seen_reg;
+  logic            done_pulse;
+
+  assign next_line = last_line ? 10'd0 : v_count_reg + 10'd1;
+
+  sync_bit u_done_sync (
+    .clk   (clk_pixel),
+    .rst_n (crossing_rst_n),
+    .d     (done_toggle),
+    .q     (done_synced)
+  );
+
+  always_ff @(posedge clk_pixel or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      done_seen_reg <= 1'b0;
+    end else begin
+      done_seen_reg <= done_synced;
+    end
+  end
+
+  assign done_pulse = done_synced ^ done_seen_reg;
+
+  always_ff @(posedge clk_pixel or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      request_toggle <= 1'b0;
+      request_line <= '0;
+    end else if (line_start) begin
+      request_toggle <= ~request_toggle;
+      request_line <= next_line;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    always_ff @(posedge clk_pixel or negedge crossing_rst_n) begin
+      if (!crossing_rst_n) begin
+        expected_line_reg[b] <= '0;
+        buffer_ready_reg[b] <= 1'b0;
+      end else if (line_start && next_line[0] == 1'(b)) begin
+        expected_line_reg[b] <= next_line;
+        buffer_ready_reg[b] <= 1'b0;
+      end else if (done_pulse && done_line[0] == 1'(b) && done_line == expected_line_reg[b]) begin
+        buffer_ready_reg[b] <= 1'b1;
+      end
+    end
+  end
+
+  // LINE CHECK
+  // A line whose buffer is not ready at its first pixel is shown black and counted.
+  logic active_line;
+  logic line_ready;
+  logic line_show;
+  logic line_show_reg;
+
+  assign active_line = v_count_reg < v_active;
+  assign line_ready = buffer_ready_reg[v_count_reg[0]] && expected_line_reg[v_count_reg[0]] == v_count_reg;
+  assign line_show = line_start ? line_ready : line_show_reg;
+
+  always_ff @(posedge clk_pixel or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      line_show_reg <= 1'b0;
+      late_line <= 1'b0;
+    end else begin
+      late_line <= 1'b0;
+      if (line_start) begin
+        line_show_reg <= line_ready;
+        late_line <= active_line && frame_started_reg && !line_ready;
+      end
+    end
+  end
+
+  // READ ADDRESS STAGE
+  logic       active_b_reg;
+  logic       hsync_b_reg;
+  logic       vsync_b_reg;
+  logic       half_b_reg;
+  logic       buffer_b_reg;
+
+  always_ff @(posedge clk_pixel or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      read_enable <= '0;
+      read_address <= '0;
+      active_b_reg <= 1'b0;
+      hsync_b_reg <= 1'b0;
+      vsync_b_reg <= 1'b0;
+      half_b_reg <= 1'b0;
+      buffer_b_reg <= 1'b0;
+    end else begin
+      active_b_reg <= enabled && active_line && h_count_reg < {1'b0, h_active};
+      hsync_b_reg <= enabled && h_count_reg >= h_sync_start && h_count_reg < h_sync_end;
+      vsync_b_reg <= enabled && v_count_reg >= v_sync_start && v_count_reg < v_sync_end;
+      half_b_reg <= h_count_reg[0];
+      buffer_b_reg <= v_count_reg[0];
+      read_address <= h_count_reg[9:1];
+      read_enable <= '0;
+      if (enabled && active_line && h_count_reg < {1'b0, h_active} && line_show) begin
+        read_enable[v_count_reg[0]] <= 1'b1;
+      end
+    end
+  end
+
+  // MACRO ACCESS STAGE
+  logic active_c_reg;
+  logic show_c_reg;
+  logic hsync_c_reg;
+  logic vsync_c_reg;
+  logic half_c_reg;
+  logic buffer_c_reg;
+
+  always_ff @(posedge clk_pixel or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      active_c_reg <= 1'b0;
+      show_c_reg <= 1'b0;
+      hsync_c_reg <= 1'b0;
+      vsync_c_reg <= 1'b0;
+      half_c_reg <= 1'b0;
+      buffer_c_reg <= 1'b0;
+    end else begin
+      active_c_reg <= active_b_reg;
+      show_c_reg <= line_show_reg;
+      hsync_c_reg <= hsync_b_reg;
+      vsync_c_reg <= vsync_b_reg;
+      half_c_reg <= half_b_reg;
+      buffer_c_reg <= buffer_b_reg;
+    end
+  end
+
+  // READ DATA STAGE
+  // Each buffer output goes straight into its own register.
+  logic [1:0][31:0] read_data_reg;
+  logic             active_d_reg;
+  logic             show_d_reg;
+  logic             hsync_d_reg;
+  logic             vsync_d_reg;
+  logic             half_d_reg;
+  logic             buffer_d_reg;
+
+  always_ff @(posedge clk_pixel or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      read_data_reg <= '0;
+      active_d_reg <= 1'b0;
+      show_d_reg <= 1'b0;
+      hsync_d_reg <= 1'b0;
+      vsync_d_reg <= 1'b0;
+      half_d_reg <= 1'b0;
+      buffer_d_reg <= 1'b0;
+    end else begin
+      read_data_reg <= read_data;
+      active_d_reg <= active_c_reg;
+      show_d_reg <= show_c_reg;
+      hsync_d_reg <= hsync_c_reg;
+      vsync_d_reg <= vsync_c_reg;
+      half_d_reg <= half_c_reg;
+      buffer_d_reg <= buffer_c_reg;
+    end
+  end
+
+  // RGB565 TO RGB888
+  logic [31:0] word;
+  logic [15:0] pixel;
+  logic [7:0]  red;
+  logic [7:0]  green;
+  logic [7:0]  blue;
+
+  assign word = read_data_reg[buffer_d_reg];
+  assign pixel = (active_d_reg && show_d_reg) ? (half_d_reg ? word[31:16] : word[15:0]) : 16'd0;
+  assign red = {pixel[15:11], pixel[15:13]};
+  assign green = {pixel[10:5], pixel[10:9]};
+  assign blue = {pixel[4:0], pixel[4:2]};
+
+  // DDR OUTPUT REGISTERS
+  logic [11:0] rising_half_reg;
+  logic [11:0] falling_half_reg;
+  logic        de_reg;
+  logic        hsync_reg;
+  logic        vsync_reg;
+  logic        clock_on_reg;
+
+  always_ff @(posedge clk_pixel or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      rising_half_reg <= '0;
+      falling_half_reg <= '0;
+      de_reg <= 1'b0;
+      hsync_reg <= 1'b0;
+      vsync_reg <= 1'b0;
+      clock_on_reg <= 1'b0;
+    end else begin
+      rising_half_reg <= {red, green[7:4]};
+      falling_half_reg <= {green[3:0], blue};
+      de_reg <= active_d_reg;
+      hsync_reg <= hsync_d_reg;
+      vsync_reg <= vsync_d_reg;
+      clock_on_reg <= 1'b1;
+    end
+  end
+
+  // DDR OUTPUT MUXES
+  // Data, strobes and the forwarded clock pass the same mux cell, so they leave with
+  // matched delays. The data muxes switch on clk_pixel, the clock mux on clk_pixel
+  // after the delay line, which centres both panel edges in the data.
+  for (genvar i = 0; i < 12; i++) begin : g_data_mux
+    (* keep, dont_touch = "true" *)
+    sg13g2_mux2_2 u_cell (
+      .A0 (falling_half_reg[i]),
+      .A1 (rising_half_reg[i]),
+      .S  (clk_pixel),
+      .X  (disp_data[i])
+    );
+  end
+
+  (* keep, dont_touch = "true" *)
+  sg13g2_mux2_2 u_de_mux (
+    .A0 (de_reg),
+    .A1 (de_reg),
+    .S  (clk_pixel),
+    .X  (disp_de)
+  );
+
+  (* keep, dont_touch = "true" *)
+  sg13g2_mux2_2 u_hsync_mux (
+    .A0 (hsync_reg),
+    .A1 (hsync_reg),
+    .S  (clk_pixel),
+    .X  (disp_hsync)
+  );
+
+  (* keep, dont_touch = "true" *)
+  sg13g2_mux2_2 u_vsync_mux (
+    .A0 (vsync_reg),
+    .A1 (vsync_reg),
+    .S  (clk_pixel),
+    .X  (disp_vsync)
+  );
+
+  logic clk_pixel_delayed;
+
+  delay_line #(.STAGES(CLOCK_DELAY_STAGES)) u_clock_delay (
+    .in  (clk_pixel),
+    .out (clk_pixel_delayed)
+  );
+
+  (* keep, dont_touch = "true" *)
+  sg13g2_mux2_2 u_clock_mux (
+    .A0 (1'b0),
+    .A1 (clock_on_reg),
+    .S  (clk_pixel_delayed),
+    .X  (disp_clk)
+  );
+
+  // DROPPED LINE
+  // A reset of the SDRAM domain alone resets this crossing while the display runs on.
+  logic crossing_up;
+  logic crossing_up_reg;
+
+  sync_bit u_crossing_sync (
+    .clk   (clk_pixel),
+    .rst_n (rst_pixel_n),
+    .d     (crossing_rst_n),
+    .q     (crossing_up)
+  );
+
+  always_ff @(posedge clk_pixel or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      crossing_up_reg <= 1'b0;
+      dropped <= 1'b0;
+    end else begin
+      crossing_up_reg <= crossing_up;
+      dropped <= crossing_up_reg && !crossing_up && enabled;
+    end
+  end
+
+endmodule
