@@ -51,8 +51,8 @@ empty :=
 comma := ,
 EQ_LIBERTY = $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBERTY)))
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)/in
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top hamlet_fbdec $(addprefix --lib ,$(SLOW_LIBERTY) $(CORNER_LIBERTY)) \
