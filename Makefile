@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_THREADS ?= 8
+export LAYOUT_DIR LAYOUT_THREADS
+
+include tools/tools.mk
+
+# CONTENT SIGNATURES
+# A stage runs again when the content of its inputs changes, not their dates: each stage hangs on a
+# signature file that is rewritten only when the hashes of its inputs differ.
+SIGN = mkdir -p $(@D); md5sum $(filter-out FORCE,$^) | sed 's/ .*\// /' > $@.tmp; \
+	if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+# The rule for $(SYNTH_NETLIST) is in tools/tools.mk.
+
+# LAYOUT STAGES
+
+FLOW_COMMON := flow/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/board.tcl
+
+$(LAYOUT_DIR)/1_floorplan.sig: $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sig
+	$(PNR_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1
+
+$(LAYOUT_DIR)/2_pads.sig: $(LAYOUT_DIR)/1_floorplan.sig flow/pads.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/2_pads.odb: $(LAYOUT_DIR)/2_pads.sig $(LAYOUT_DIR)/1_floorplan.odb
+	$(PNR_RUN) flow/pads.tcl > $(LAYOUT_DIR)/pads.log 2>&1
+
+$(LAYOUT_DIR)/3_macros.sig: $(LAYOUT_DIR)/2_pads.sig flow/macros.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/3_macros.odb: $(LAYOUT_DIR)/3_macros.sig $(LAYOUT_DIR)/2_pads.odb
+	$(PNR_RUN) flow/macros.tcl > $(LAYOUT_DIR)/macros.log 2>&1
+
+$(LAYOUT_DIR)/4_scan.sig: $(LAYOUT_DIR)/3_macros.sig flow/scan_insert.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/4_scan.odb: $(LAYOUT_DIR)/4_scan.sig $(LAYOUT_DIR)/3_macros.odb
+	$(PNR_RUN) flow/scan_insert.tcl > $(LAYOUT_DIR)/scan_insert.log 2>&1
+
+$(LAYOUT_DIR)/5_pdn.sig: $(LAYOUT_DIR)/4_scan.sig flow/pdn.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/5_pdn.odb: $(LAYOUT_DIR)/5_pdn.sig $(LAYOUT_DIR)/4_scan.odb
+	$(PNR_RUN) flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1
+
+$(LAYOUT_DIR)/6_place.sig: $(LAYOUT_DIR)/5_pdn.sig flow/place.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/6_place.odb: $(LAYOUT_DIR)/6_place.sig $(LAYOUT_DIR)/5_pdn.odb
+	$(PNR_RUN) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1
+
+.PHONY: floorplan place picture check-floorplan
+floorplan: $(LAYOUT_DIR)/5_pdn.odb
+place: $(LAYOUT_DIR)/6_place.odb
+
+picture: $(LAYOUT_DIR)/6_place.odb
+	$(PICTURE_RUN) scripts/layout_picture.tcl
+
+check-floorplan: $(LAYOUT_DIR)/6_place.odb
+	$(PNR_RUN) scripts/check_floorplan.tcl
+
+# PROJECT CHECKS
+
+.PHONY: four-state scan-shift
+four-state:
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' scripts/four_state_check.sh $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST))
+
+scan-shift: $(LAYOUT_DIR)/6_place.odb
+	SIM_SCAN='$(SIM_SCAN)' scripts/scan_shift_check.sh --netlist $(or $(CHECK_NETLIST),$(LAYOUT_DIR)/6_place.v)
+
+# SIGN-OFF
+
+SIGNOFF_CONFIG := signoff/hamlet_fbdec.toml
+
+.PHONY: signoff-quick signoff-early
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: $(LAYOUT_DIR)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def
+
+# CONTINUOUS INTEGRATION
+
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/6_place.v
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def
+	$(MAKE) check-floorplan
+	$(MAKE) four-state

@@ -1,0 +1,511 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# CLOCK TREE SETTINGS
+
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+# The fanout limit of 8 binds clock nets too. Leaves take seven registers so
+# that an SRAM clock pin can join any leaf afterwards.
+set cts_cluster_size 7
+set cts_max_skew 0.25
+set cts_max_slew 0.20
+set sram_clock_pins {A_CLK B_CLK}
+set capture_leaf_extra 2.8         ;# read capture leaf over the clk_sdram mean, slow corner
+set capture_group_size 8
+set capture_driver sg13g2_buf_4
+set capture_delay_cell sg13g2_dlygate4sd3_1
+set capture_chain_limit 12
+set pad_delay_cell sg13g2_dlygate4sd3_1
+set pad_delay_estimate 0.8         ;# slow-corner delay of one cell, until measured
+set small_tree_registers 10
+set small_tree_buffer sg13g2_buf_4
+set setup_margin 0.0
+set hold_margin 0.1                ;# SRAM inputs need it at the fast corner
+
+# DESIGN AND CORNERS
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $layout_dir/6_place.odb
+read_sdc $sdc_file
+set_extraction_rules_file $rc_rules
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pads [pad_names $block]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc is_clock_sink {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [expr {[[$iterm getMTerm] getName] in $::sram_clock_pins}]
+  }
+  return [expr {[[$iterm getMTerm] getName] in {CLK GATE GATE_N}}]
+}
+
+# Nets of a clock below the given net through repeaters, each with the parity
+# of the inversions on the way.
+proc tree_nets {root} {
+  set found [list [list $root 0]]
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net parity
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+        continue
+      }
+      set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      set next_parity [expr {($parity + [string match sg13g2_inv_* [[$inst getMaster] getName]]) % 2}]
+      lappend found [list $next $next_parity]
+      lappend queue [list $next $next_parity]
+    }
+  }
+  return $found
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# FORWARDED CLOCK AND DELAY LINE
+
+# sdram_clk leaves from the clk_sdram pad ahead of the tree, and the display
+# delay line keeps its fixed cells.
+set sdram_clock_pad [$block findInst [dict get $pads u_pad_clk_sdram]]
+set sdram_clock_net [[$sdram_clock_pad findITerm p2c] getNet]
+set forward_pin [[$block findInst [dict get $pads u_pad_sdram_clk]] findITerm c2p]
+set delay_line [get_cells -quiet u_scanout.u_display.u_clock_delay.*]
+if {[llength $delay_line]} {
+  set_dont_touch $delay_line
+}
+
+# CLOCK ROOTS
+
+# Trees start at the clock mux outputs and the clock gate outputs. From the
+# clock sources the tree builder would follow clk_core into the test input of
+# every mux and build one tree for all domains.
+set clock_roots {}
+foreach clock [get_clocks -quiet {clk_core clk_sdram clk_pixel clk_host clk_ring}] {
+  foreach source [get_property $clock sources] {
+    foreach pad_iterm [[[$block findBTerm [get_full_name $source]] getNet] getITerms] {
+      set pad [$pad_iterm getInst]
+      if {![[$pad getMaster] isPad]} {
+        continue
+      }
+      foreach load [[[$pad findITerm p2c] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "A0"} {
+          lappend clock_roots [[[$load getInst] findITerm X] getNet]
+        }
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+    lappend clock_roots [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# SRAM CLOCK PINS
+
+# The SRAM clock pins are taken off their nets for the tree builder, which
+# would otherwise put them on a macro tree of their own ahead of the
+# registers, and are hung on a leaf of the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend sram_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off for the tree: [llength $sram_pins]"
+
+# CLOCK TREES
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# Mean slow-corner latency of the register clock pins on the tree below a net.
+proc tree_mean {root} {
+  set total 0.0
+  set count 0
+  foreach tree_entry [tree_nets $root] {
+    foreach load [[lindex $tree_entry 0] getITerms] {
+      if {[is_clock_sink $load] && ![[[$load getInst] getMaster] isBlock]} {
+        set total [expr {$total + [arrival $load]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+set gate_nets {}
+set mux_nets {}
+foreach net $clock_roots {
+  if {[[[[net_driver $net] getInst] getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+    lappend gate_nets $net
+  } else {
+    lappend mux_nets $net
+  }
+}
+
+# The trees behind the clock gates are built first. The tree builder balances
+# a clock gate like a register, so each gate is then taken off its root and
+# hung after the root tree is built, at the level that makes up for the delay
+# of the gate and its own tree. That delay is measured twice, since it
+# depends on the edge at the gate input.
+set gates {}
+if {[llength $gate_nets]} {
+  clock_tree_synthesis -clk_nets [lmap net $gate_nets { $net getName }] \
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
+  foreach net $gate_nets {
+    set clock_pin [[[net_driver $net] getInst] findITerm CLK]
+    lappend gates [list $clock_pin [$clock_pin getNet] $net]
+    $clock_pin disconnect
+  }
+}
+
+clock_tree_synthesis -clk_nets [lmap net $mux_nets { $net getName }] \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+foreach entry $gates {
+  lassign $entry clock_pin root gated
+  lassign [$clock_pin getAvgXY] ok pin_x pin_y
+  $clock_pin connect $root
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set behind [expr {[tree_mean $gated] - [arrival $clock_pin]}]
+    set target [expr {[tree_mean $root] - $behind}]
+    set best $root
+    set best_score ""
+    foreach tree_entry [tree_nets $root] {
+      lassign $tree_entry net parity
+      set driver [net_driver $net]
+      if {$parity || $driver eq "" || ([sink_count $net] >= 8 && $net ne [$clock_pin getNet])} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok x y
+      # Each 100 um of wire to the gate weighs like 50 ps of error.
+      set score [expr {abs([arrival $driver] - $target) + 0.0005 * (abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      if {$best_score eq "" || $score < $best_score} {
+        set best $net
+        set best_score $score
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+  estimate_parasitics -placement
+  puts [format "Clock gate: %s on %s, its registers at %.2f ns against %.2f ns on the root tree" \
+    [[$clock_pin getInst] getName] [$best getName] [tree_mean $gated] [tree_mean $root]]
+}
+
+# The forwarded clock is joined again to the pad if the tree builder put a
+# repeater between them.
+if {[$forward_pin getNet] ne $sdram_clock_net} {
+  set old_net [$forward_pin getNet]
+  $forward_pin disconnect
+  $forward_pin connect $sdram_clock_net
+  puts "Forwarded clock: u_pad_sdram_clk joined back to [$sdram_clock_net getName] from [$old_net getName]"
+}
+
+# SRAMS ON THE REGISTER TREE
+
+# Each pin joins the nearest leaf of its own clock that has room and the
+# right polarity. A clock net without registers keeps the SRAM alone.
+foreach entry $sram_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach tree_entry [tree_nets $root] {
+    lassign $tree_entry net parity
+    if {$parity} {
+      continue
+    }
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[is_clock_sink $load]} { incr registers }
+    }
+    if {$registers == 0 || [sink_count $net] >= 8} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+  }
+  $iterm connect $best
+  puts [format "SRAM clock: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# SMALL CLOCKS
+
+# The tree builder can leave a clock of a few registers without a tree, which
+# sign-off refuses, so such a net gets one buffer.
+foreach root $clock_roots {
+  foreach tree_entry [tree_nets $root] {
+    set net [lindex $tree_entry 0]
+    set registers 0
+    set repeaters 0
+    foreach load [$net getITerms] {
+      if {[is_clock_sink $load]} { incr registers }
+      if {[$load isInputSignal] && [is_repeater [$load getInst]]} { incr repeaters }
+    }
+    set driver [net_driver $net]
+    if {$registers > 0 && $registers <= $small_tree_registers && $repeaters == 0 && $driver ne ""
+        && ![is_repeater [$driver getInst]]} {
+      insert_buffer -net [$net getName] -buffer_cell $small_tree_buffer \
+        -buffer_name clock_root_buffer -net_name clock_root_net
+      puts "Small clock tree: one buffer on [$net getName] ($registers registers)"
+    }
+  }
+}
+
+# READ CAPTURE LEAF
+
+# The capture flops are the registers whose data come straight from a
+# sdram_dq pad through repeaters at most.
+set capture_flops {}
+dict for {key name} $pads {
+  if {![regexp {^u_pad_sdram_dq_\d+$} $key]} {
+    continue
+  }
+  set queue [list [[[$block findInst $name] findITerm p2c] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_repeater $inst]} {
+        lappend queue [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [string match *u_sdram_phy* [$inst getName]]} {
+        lappend capture_flops $inst
+      }
+    }
+  }
+}
+if {[llength $capture_flops] != 16} {
+  error "Found [llength $capture_flops] read capture flops in u_sdram_phy, expected 16"
+}
+
+proc mean_latency {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc capture_latency {flops} {
+  return [mean_latency [lmap flop $flops { string cat [$flop getName] /CLK }]]
+}
+
+estimate_parasitics -placement
+set capture_names [lmap flop $capture_flops { $flop getName }]
+set sdram_pins {}
+foreach pin [all_registers -rise_clock [get_clocks clk_sdram] -clock_pins] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if {[$inst getName] ni $capture_names && ![[$inst getMaster] isBlock]} {
+    lappend sdram_pins [get_full_name $pin]
+  }
+}
+set tree_mean [mean_latency $sdram_pins]
+
+# The flops are taken in groups of at most eight by location. Each group gets
+# a buffer at its flops and a chain of delay cells ahead of it, grown until
+# the group is late enough.
+set ordered [lsort -integer -index 1 [lmap flop $capture_flops { list $flop [lindex [$flop getLocation] 1] }]]
+set chains 0
+for {set first 0} {$first < [llength $ordered]} {incr first $capture_group_size} {
+  set group [lmap entry [lrange $ordered $first [expr {$first + $capture_group_size - 1}]] { lindex $entry 0 }]
+  set leaf [[[lindex $group 0] findITerm CLK] getNet]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach flop $group {
+    set clock_pin [$flop findITerm CLK]
+    if {[$clock_pin getNet] ne $leaf} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+    }
+    lappend pins [$flop getName]/CLK
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+  set head [insert_buffer -buffer_cell $capture_driver -load_pins $pins -location $location \
+    -buffer_name capture_leaf_buffer_$chains -net_name capture_leaf_net_$chains]
+  set stages 0
+  estimate_parasitics -placement
+  while {[capture_latency $group] - $tree_mean < $capture_leaf_extra} {
+    if {$stages == $capture_chain_limit} {
+      error "Read capture leaf $chains reaches only [format %.2f [expr {[capture_latency $group] - $tree_mean}]] ns"
+    }
+    set head [insert_buffer -buffer_cell $capture_delay_cell -load_pins [list [get_full_name $head]/A] \
+      -location $location -buffer_name capture_leaf_delay_$chains -net_name capture_leaf_delay_net_$chains]
+    incr stages
+    estimate_parasitics -placement
+  }
+  puts [format "Read capture leaf %d: %d flops, %d delay cells, %.2f ns over the clk_sdram mean of %.2f ns" \
+    $chains [llength $group] $stages [expr {[capture_latency $group] - $tree_mean}] $tree_mean]
+  set_dont_touch [get_cells capture_leaf_*]
+  incr chains
+}
+
+detailed_placement
+global_connect
+
+# CONSTRAINTS WITH THE TREE
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+puts "Before repair:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# TIMING REPAIR
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# SDRAM DATA PADS
+
+# Hold repair leaves the paths into the bidirectional sdram_dq pads, so their
+# data and enable pins get delay cells by hand while hold at the pad misses
+# the margin and setup has room for one more cell. The fast corner needs
+# about 2.6 times the delay that the slow corner can spare, so the window may
+# not close, and what is left is reported.
+proc port_slack {pin port delay_type} {
+  set worst "none"
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay $delay_type -through [get_pins $pin] -to $port \
+      -scenes $corner -group_path_count 1]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "none" || $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+set pad_delays 0
+dict for {key name} $pads {
+  if {![regexp {^u_pad_sdram_dq_(\d+)$} $key -> bit]} {
+    continue
+  }
+  set port [get_ports "sdram_dq\[$bit\]"]
+  foreach pad_pin {c2p c2p_en} {
+    set load [pin_name [[$block findInst $name] findITerm $pad_pin]]
+    set cost $pad_delay_estimate
+    set last_setup ""
+    while {1} {
+      estimate_parasitics -placement
+      set hold [port_slack $load $port min]
+      set setup [port_slack $load $port max]
+      if {$last_setup ne ""} {
+        set cost [expr {$last_setup - $setup}]
+      }
+      if {$hold eq "none" || $hold >= $hold_margin} {
+        break
+      }
+      if {$setup eq "none" || $setup - $cost < $setup_margin} {
+        puts [format "SDRAM data pad: %s keeps a hold slack of %.3f ns, with %.3f ns of setup left" $load $hold $setup]
+        break
+      }
+      set delay [insert_buffer -buffer_cell $pad_delay_cell -load_pins [list $load] \
+        -buffer_name dq_pad_delay_$bit -net_name dq_pad_delay_net_$bit]
+      set_dont_touch $delay
+      set last_setup $setup
+      incr pad_delays
+    }
+  }
+}
+puts "SDRAM data pads: $pad_delays delay cells"
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  foreach clock [all_clocks] {
+    set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
+    set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
+    puts [format "Slack %s %s: setup %s, hold %s ns" $corner [get_name $clock] \
+      [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
+      [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
+  }
+}
+report_tns -max
+report_tns -min
+report_clock_skew
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $layout_dir/7_cts.odb
+write_def $layout_dir/7_cts.def

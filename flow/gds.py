@@ -1,0 +1,175 @@
+import os
+import pathlib
+import subprocess
+import sys
+import time
+
+import klayout.db as db
+
+# GDS SETTINGS
+
+layout_dir = pathlib.Path(os.environ.get("LAYOUT_DIR", "build/layout"))
+kit = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
+kit_ref = kit / "libs.ref"
+kit_klayout = kit / "libs.tech" / "klayout"
+kit_scripts = kit_klayout / "tech" / "scripts"
+flow_platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
+
+design = "hamlet_fbdec"
+def_file = layout_dir / "final.def"
+merged_file = layout_dir / "final_merged.gds"
+sealed_file = layout_dir / "final_sealed.gds"
+metal_file = layout_dir / "final_metal_fill.gds"
+gds_file = layout_dir / "final.gds"
+
+sram_masters = [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+]
+lef_files = [
+    kit_ref / "sg13g2_stdcell/lef/sg13g2_tech.lef",
+    kit_ref / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+    kit_ref / "sg13g2_io/lef/sg13g2_io.lef",
+    flow_platform / "lef/bondpad_70x70.lef",
+] + [kit_ref / f"sg13g2_sram/lef/{master}.lef" for master in sram_masters]
+cell_gds_files = [
+    kit_ref / "sg13g2_stdcell/gds/sg13g2_stdcell.gds",
+    kit_ref / "sg13g2_io/gds/sg13g2_io.gds",
+    flow_platform / "gds/bondpad_70x70.gds",
+] + [kit_ref / f"sg13g2_sram/gds/{master}.gds" for master in sram_masters]
+layer_map = kit_klayout / "tech/sg13g2.map"
+
+# Activ and GatPoly fill: two squares of Activ and one of GatPoly in a row,
+# repeated on a grid, for 43% Activ and 21% GatPoly where it lies, and then
+# single squares of Activ in what is left. Squares of 4.9 um at a pitch of
+# 6.1 um keep the filler rules on width and spacing (AFil.a, AFil.b, GFil.a,
+# GFil.c, GFil.d) with margin.
+fill_step = (18.3, 6.1)
+activ_fill_boxes = [(0.6, 0.6, 5.5, 5.5), (6.7, 0.6, 11.6, 5.5)]
+gatpoly_fill_boxes = [(12.8, 0.6, 17.7, 5.5)]
+small_fill_step = (6.1, 6.1)
+cell_keepout = 2.0                 # from every cell outline, above the 1.5 of AFil.i
+seal_keepout = 2.0                 # from the inner edge of the seal ring
+fill_tile = 400.0
+activ_filler = (1, 22)
+gatpoly_filler = (5, 22)
+edge_seal = (39, 0)
+
+
+def klayout_run(script, defines, inputs=()):
+    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=str(kit_klayout))
+    command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(script)]
+    for key, value in defines:
+        command += ["-rd", key if value is None else f"{key}={value}"]
+    command += [str(path) for path in inputs]
+    started = time.time()
+    subprocess.run(command, check=True, env=environment)
+    print(f"GDS: {pathlib.Path(script).name} took {time.time() - started:.0f} s")
+
+
+# MERGE
+
+# The DEF is read with the LEFs for the vias and the pin shapes, and every
+# cell takes its layout from the kit's GDS.
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.map_file = str(layer_map)
+config.lef_files = [str(path) for path in lef_files]
+config.read_lef_with_def = False
+config.macro_resolution_mode = 2
+config.macro_layout_files = [str(path) for path in cell_gds_files]
+config.produce_cell_outlines = False
+layout = db.Layout()
+layout.read(str(def_file), options)
+top = layout.top_cell()
+if top.name != design:
+    sys.exit(f"GDS: top cell is {top.name}, not {design}")
+
+empty = sorted(
+    layout.cell(index).name
+    for index in top.each_child_cell()
+    if layout.cell(index).is_empty() and not layout.cell(index).name.startswith(config.via_cellname_prefix)
+)
+if empty:
+    sys.exit(f"GDS: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
+die = top.dbbox()
+outlines = db.Region()
+for instance in top.each_inst():
+    if not instance.cell.name.startswith(config.via_cellname_prefix):
+        outlines.insert(instance.bbox())
+outlines.merge()
+merged_dbu = layout.dbu
+layout.write(str(merged_file))
+print(f"GDS: merged {top.child_instances()} instances, die {die.width():.2f} x {die.height():.2f} um")
+
+# SEAL RING
+
+klayout_run(kit_scripts / "sealring.py", [
+    ("width", die.width()), ("height", die.height()),
+    ("offset_x", die.left), ("offset_y", die.bottom),
+    ("input", merged_file), ("output", sealed_file),
+])
+
+# METAL FILL
+
+# The kit's filler fills Metal1 to TopMetal2 in minutes. Its Activ and
+# GatPoly step is left out for its run time on a die of this size, and that
+# fill is made below instead.
+klayout_run(kit_scripts / "filler.py", [("output_file", metal_file), ("no_activ", None)], [sealed_file])
+
+# ACTIV AND GATPOLY FILL
+
+# Fill goes only where no cell stands, with a margin to every cell outline,
+# and inside the seal ring, so that no device layer lies over a cell.
+layout = db.Layout()
+layout.read(str(metal_file))
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"GDS: {metal_file} has no cell {design}")
+
+if layout.dbu != merged_dbu:
+    sys.exit("GDS: database unit changed between merge and fill")
+seal = db.Region(top.begin_shapes_rec(layout.layer(*edge_seal))).merged()
+inner = seal.holes()
+if inner.is_empty():
+    sys.exit("GDS: no seal ring with an inner edge found")
+inner = inner.sized(-int(seal_keepout / layout.dbu))
+blocked = outlines.sized(int(cell_keepout / layout.dbu))
+
+pattern = layout.create_cell(f"{design}_fill_front_end")
+for box in activ_fill_boxes:
+    pattern.shapes(layout.layer(*activ_filler)).insert(db.DBox(*box))
+for box in gatpoly_fill_boxes:
+    pattern.shapes(layout.layer(*gatpoly_filler)).insert(db.DBox(*box))
+small_pattern = layout.create_cell(f"{design}_fill_activ")
+small_pattern.shapes(layout.layer(*activ_filler)).insert(db.DBox(*activ_fill_boxes[0]))
+
+
+def fill(region, cell, step):
+    box = db.DBox(0, 0, *step).to_itype(layout.dbu)
+    row = db.DVector(step[0], 0).to_itype(layout.dbu)
+    column = db.DVector(0, step[1]).to_itype(layout.dbu)
+    remaining = db.Region()
+    top.fill_region(region, cell.cell_index(), box, row, column, db.Point(0, 0), remaining, db.Vector(), None)
+    return remaining
+
+
+fill_area = inner - blocked
+tile = int(fill_tile / layout.dbu)
+bounds = fill_area.bbox()
+for x in range(bounds.left, bounds.right, tile):
+    for y in range(bounds.bottom, bounds.top, tile):
+        part = fill_area & db.Region(db.Box(x, y, x + tile, y + tile))
+        if not part.is_empty():
+            fill(fill(part, pattern, fill_step), small_pattern, small_fill_step)
+
+activ_area = db.Region(top.begin_shapes_rec(layout.layer(*activ_filler))).area() * layout.dbu ** 2
+gatpoly_area = db.Region(top.begin_shapes_rec(layout.layer(*gatpoly_filler))).area() * layout.dbu ** 2
+print(f"GDS: Activ fill {activ_area / 1e6:.3f} mm2, GatPoly fill {gatpoly_area / 1e6:.3f} mm2,"
+      f" in {fill_area.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free of cells")
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(str(gds_file), options)
+print(f"GDS: wrote {gds_file}")

@@ -1,0 +1,238 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $layout_dir/5_pdn.odb
+read_sdc $sdc_file
+
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# GLOBAL PLACEMENT
+
+if {[catch {global_placement -timing_driven -density $place_density} message]} {
+  puts "Warning: timing-driven placement stopped ($message), placing without timing"
+  global_placement -density $place_density
+}
+
+# SCAN CHAINS
+
+# Flops are taken clock root by clock root, each root in a serpentine order
+# over strips of the core from north to south, where the scan inputs enter,
+# and the whole list is cut into equal chains.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($scan_strip_height * $dbu)}]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Follows a clock pin back through buffers, inverters and clock gates to the
+# root of its tree, counting inversions.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  set start [$net getName]
+  if {[info exists ::root_of($start)]} {
+    return $::root_of($start)
+  }
+  set inversions 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { break }
+    set master [[$driver getInst] getMaster]
+    set name [$master getName]
+    if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
+      set input [[$driver getInst] findITerm A]
+      if {[string match sg13g2_inv_* $name]} { incr inversions }
+    } elseif {$name eq $::clock_gate_master || $name eq "sg13g2_lgcp_1"} {
+      set input [[$driver getInst] findITerm CLK]
+    } else {
+      break
+    }
+    set net [$input getNet]
+  }
+  set ::root_of($start) [list [$net getName] [expr {$inversions % 2}]]
+}
+
+set scan_masters [dict values $scan_flop_map]
+array set domain_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  lassign [clock_root [$inst findITerm CLK]] root inverted
+  lassign [$inst getLocation] x y
+  set band [expr {$y / $strip}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  lappend domain_flops([list $inverted $root]) [list $band $along $inst $root]
+}
+
+# Falling-edge flops lead, so that every flop shifts exactly once a cycle.
+set order {}
+foreach domain [lsort -decreasing -index 0 [lsort [array names domain_flops]]] {
+  set root_driver [net_driver [$block findNet [lindex $domain 1]]]
+  set root_name [expr {$root_driver eq "" ? [lindex $domain 1] : [[$root_driver getInst] getName]}]
+  puts "Scan domain $root_name[expr {[lindex $domain 0] ? " (falling edge)" : ""}]: [llength $domain_flops($domain)] flops"
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $domain_flops($domain)]] {
+    lappend order [lrange $entry 2 3]
+  }
+}
+set flop_count [llength $order]
+set chain_length [expr {int(ceil(double($flop_count) / $scan_chain_count))}]
+
+set pads [pad_names $block]
+set test_mode [[[$block findInst [dict get $pads $test_mode_pad]] findITerm p2c] getNet]
+set lockup [$db findMaster $lockup_master]
+set tie_high [odb::dbInst_create $block [$db findMaster $tie_high_master] scan_lockup_tie]
+set tie_net [odb::dbNet_create $block scan_lockup_tie_high]
+[$tie_high findITerm L_HI] connect $tie_net
+set lockups 0
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lrange $order [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set previous [[[$block findInst [dict get $pads [lindex $scan_in_pads $chain]]] findITerm p2c] getNet]
+  set previous_root ""
+  set previous_flop ""
+  foreach member $members {
+    lassign $member flop root
+    if {$previous_root ne "" && $root ne $previous_root} {
+      set latch [odb::dbInst_create $block $lockup scan_lockup_$lockups]
+      set latch_out [odb::dbNet_create $block scan_lockup_net_$lockups]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm Q] connect $latch_out
+      $latch setLocation {*}[$previous_flop getLocation]
+      $latch setPlacementStatus PLACED
+      set previous $latch_out
+      incr lockups
+    }
+    [$flop findITerm SCD] connect $previous
+    set previous [[$flop findITerm Q] getNet]
+    set previous_root $root
+    set previous_flop $flop
+  }
+
+  # SCAN OUTPUT
+
+  # The RTL ties each scan output low ahead of the test mux of a display
+  # pad. Where synthesis kept the tied net, a buffer from the end of the
+  # chain drives it. Where it folded the mux into the panel logic, a test mux
+  # on test_mode is put back ahead of the pad.
+  set scan_out [$block findNet [lindex $scan_out_nets $chain]]
+  if {$scan_out eq "NULL"} {
+    set scan_out [$block findNet [string map {[ \\[ ] \\]} [lindex $scan_out_nets $chain]]]
+  }
+  if {$scan_out ne "NULL"} {
+    set tie [net_driver $scan_out]
+    if {$tie ne ""} {
+      $tie disconnect
+      if {[[[$tie getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        odb::dbInst_destroy [$tie getInst]
+      }
+    }
+    set scan_end [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+    [$scan_end findITerm A] connect $previous
+    [$scan_end findITerm X] connect $scan_out
+  } else {
+    set pad_pin [[$block findInst [dict get $pads [lindex $scan_out_pads $chain]]] findITerm c2p]
+    set functional [$pad_pin getNet]
+    set scan_out [odb::dbNet_create $block scan_out_core_$chain]
+    set scan_end [odb::dbInst_create $block [$db findMaster sg13g2_mux2_2] scan_out_mux_$chain]
+    $pad_pin disconnect
+    $pad_pin connect $scan_out
+    [$scan_end findITerm A0] connect $functional
+    [$scan_end findITerm A1] connect $previous
+    [$scan_end findITerm S] connect $test_mode
+    [$scan_end findITerm X] connect $scan_out
+  }
+  $scan_end setLocation {*}[$previous_flop getLocation]
+  $scan_end setPlacementStatus PLACED
+  puts "Scan chain $chain: [llength $members] flops from [lindex $scan_in_pads $chain] to [$scan_out getName]"
+}
+puts "Scan: $flop_count flops in $scan_chain_count chains, $lockups lockup latches"
+$tie_high setLocation {*}[[lindex $order 0 0] getLocation]
+$tie_high setPlacementStatus PLACED
+
+# REPAIR AND LEGALIZATION
+
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# TIMING AT THE SLOW CORNER
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay max -group_path_count 1
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach clock [all_clocks] {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -to [get_clocks $clock]]
+  set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+  puts "Worst slack [get_name $clock]: $slack ns"
+}
+
+# SDRAM CAPTURE FLOPS
+
+dict for {key name} $pads {
+  if {![regexp {^u_pad_sdram_dq_\d+$} $key]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set distance ""
+  foreach iterm [[[$inst findITerm p2c] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lassign [[$inst findITerm p2c] getAvgXY] ok pad_x pad_y
+      lappend distance [format %.0f [expr {(abs($x - $pad_x) + abs($y - $pad_y)) / double($dbu)}]]
+    }
+  }
+  puts "Capture distance $key: $distance um"
+}
+
+write_db $layout_dir/6_place.odb
+write_def $layout_dir/6_place.def
+write_verilog $layout_dir/6_place.v
+
+# CONSTRAINT GAPS
+
+# The stage fails, with its database written, on any endpoint that the
+# constraints leave untimed or any register without a clock. Output ports
+# that carry a forwarded clock hold no data and are let through.
+check_setup -verbose -unconstrained_endpoints -no_clock > $layout_dir/6_place_constraints.rpt
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set report [open $layout_dir/6_place_constraints.rpt]
+set gaps {}
+set kind ""
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Warning: There (are|is) \d+ (.*)\.$} $line -> verb kind]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$kind ne "" && $name ne "" && !($kind eq "unconstrained endpoints" && $name in $clock_ports)} {
+    lappend gaps "$kind: $name"
+  }
+}
+close $report
+if {[llength $gaps] > 0} {
+  error "[llength $gaps] constraint gaps at placement, first [lrange $gaps 0 4]"
+}

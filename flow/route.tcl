@@ -1,0 +1,129 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# ROUTING SETTINGS
+
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+set bottom_signal_layer Metal2
+set top_signal_layer Metal5
+# Metal2 is kept free for pin access, which halves detailed routing on this
+# kit against an even 0.2 on every layer.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set setup_margin 0.0
+set hold_margin 0.1
+set route_end_iteration 64
+# Plain fill cells only: the decap cells break M1.b next to routed Metal1.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# DESIGN AND CORNERS
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $layout_dir/7_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_extraction_rules_file $rc_rules
+set_dont_use $dont_use_cells
+set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $bottom_signal_layer-$top_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+
+# The detailed router cannot mend an overflow of the global route, so the
+# stage stops ahead of it, with the congestion report, when the final table
+# of the first route shows any. The overflow counts against the capacity left
+# by the layer adjustments.
+utl::teeStringBegin
+global_route -congestion_report_file $layout_dir/8_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+  error "No congestion table in the global route log"
+}
+puts "Global route overflow: $overflow"
+
+estimate_parasitics -global_routing
+puts "Global route, before repair:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR ON GLOBAL ROUTES
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  foreach clock [all_clocks] {
+    set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
+    set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
+    puts [format "Global route slack %s %s: setup %s, hold %s ns" $corner [get_name $clock] \
+      [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
+      [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
+  }
+}
+write_db $layout_dir/8_1_global.odb
+if {$overflow > 0} {
+  error "Global route overflow of $overflow tracks, see $layout_dir/8_congestion.rpt"
+}
+
+# DETAILED ROUTE
+
+detailed_route -output_drc $layout_dir/8_route_drc.rpt \
+  -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
+  -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file $layout_dir/8_route_antenna.rpt
+
+# FILLER CELLS
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# REPORTS
+
+extract_parasitics -for_timing
+foreach corner {slow fast} {
+  foreach clock [all_clocks] {
+    set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
+    set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
+    puts [format "Routed slack %s %s: setup %s, hold %s ns" $corner [get_name $clock] \
+      [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
+      [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
+  }
+}
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $layout_dir/8_route.odb
+write_def $layout_dir/8_route.def
+write_verilog -remove_cells $filler_cells $layout_dir/8_route.v
