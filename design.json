@@ -72,7 +72,6 @@
  "bench": {
   "top": "hamlet_fbdec_tb",
   "files": [
-   "tb/models/sg13g2_dlygate4sd3_1.v",
    "tb/sdram_model.sv",
    "tb/host_driver.sv",
    "tb/panel_receiver.sv",

@@ -6,8 +6,7 @@ Besides sign-off, we run two checks of our own in the simulator. The first
 starts the whole chip from unknown state and checks that a reset leaves every
 control output defined and quiet. The second shifts a pattern through the four
 scan chains of the placed netlist, since sign-off does not trace the chains.
-Both use the PDK's cell, IO and SRAM models where they are installed, and the
-delay cell model in ``tb/models``.
+Both use the PDK's cell, IO and SRAM models where they are installed.
 
 Each script exits non-zero on any miss, and also when a tool, a model, the
 netlist or the result line is missing.

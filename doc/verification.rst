@@ -5,8 +5,9 @@ Verification
 The testbench drives hamlet-fbdec at its pins only, with every clock at its
 own period and a random phase, and checks it against a reference model written
 from the specification (hamlet-fbdec interface). It runs in Verilator
-(``--binary --timing``) with the kit's cell, IO and SRAM models and the delay
-cell model in ``tb/models``. Each run is selected by ``+test=NAME``, takes
+(``--binary --timing``) with the kit's cell, IO and SRAM models. The kit's
+delay cell has no delay there, so the panel receiver samples 4.6 ns (the
+length of the chip's clock delay line) after each ``disp_clk`` edge. Each run is selected by ``+test=NAME``, takes
 ``+seed=N`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends every
 run after 2 ms of simulated time.
 
@@ -72,9 +73,11 @@ Checks made in every run:
 Runs
 ====
 
-The run times are wall-clock seconds for one run on one CPU of the build
-machine, three runs side by side, from the last full set of runs (LANES = 3, seed 1).
-Together they take about 300 s.
+The run times are wall-clock seconds from the last full set of runs on the
+committed RTL (LANES = 3, seed 1). The bench was built as the sign-off builds
+it (Verilator 5.046, ``--binary --timing``, the kit's cell, IO and SRAM
+models), and the runs went one after another on one CPU of the build machine. Together they take 46.4 s, which is
+over the 40 s budget (see Simulation speed).
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +94,7 @@ Together they take about 300 s.
        against 9.5 Mpixel/s per lane. A lane that waits on write-back or a
        code loop longer than four cycles shows as a lower rate.
      - 1, 2, 3
-     - 11
+     - 2.2
    * - raster
      - Small frame (H_ACTIVE 64, H_TOTAL 96, V_ACTIVE 32, V_TOTAL 56, GUARD
        12) so frames come every 119 us. Tiles in tile rows 0 to 2, intra and
@@ -100,14 +103,14 @@ Together they take about 300 s.
        older than the previous frame's. Needs at least one held tile and no
        late line after the first frame.
      - 1
-     - 26
+     - 3.8
    * - dispatch
      - Ten cache-heavy tiles sent three times: plain, with 30% valid gaps after
        a table packet and one extra tile, and reversed after two extra tiles,
        so each tile meets another lane. Framebuffer at FB_ROW 1024 and
        HOLD_ROW 2048. All three copies must match each other and the model.
      - 4
-     - 29
+     - 4.3
    * - malformed
      - Register reset values, widths, unused addresses, frames for other nodes.
        Then one status bit at a time: short payload, long payload, code past
@@ -115,18 +118,18 @@ Together they take about 300 s.
        of range (payload consumed, TILES_DONE unchanged), empty delta payload,
        and short and long tiles straight into a table packet.
      - 9
-     - 31
+     - 3.8
    * - oversize
      - Noise tiles of 2,048 bytes and one of 3,548 bytes with a long tail,
        beside short tiles and a delta tile cut halfway.
      -
-     - 12
+     - 1.7
    * - delta
      - Delta tiles on written and untouched positions, scan-out at the panel
        timing. Figure ``delta_mpixel_s`` from the first delta packet to the
        last delta tile written.
      - 15
-     - 26
+     - 3.7
    * - reset_host
      - Host soft reset in mid-traffic, then five more with the reset frame
        moved one ring cycle at a time (4.2 ns steps over the host cycle) with
@@ -134,31 +137,86 @@ Together they take about 300 s.
        ``stream_start``, ``stream_stopped`` set, the stream restarted with a
        table packet and the lost tiles sent again.
      - 6
-     - 58
+     - 7.2
    * - reset_core
      - The same for the core domain.
      - 6
-     - 17 (stops)
+     - 2.6 (stops)
    * - reset_sdram
      - SDRAM soft reset during write traffic until one lands inside a write
        burst (up to three). Nothing written from shortly after the reset to the
        next PRECHARGE ALL, which must be the first command, then a full init.
        Lost tiles sent again.
      - 8
-     - 39
+     - 7.4
    * - reset_pixel
      - Small frame as in raster. A 300 us pixel reset while tiles under the
        frozen raster must complete, then one at the minimum length in
        mid-traffic. Outputs 0 in reset, display timing and every tile region
        checked again after it.
      - 5
-     - 36
+     - 6.6
    * - reset_all
      - ``rst_n`` low for 8 ``clk_ring`` cycles in mid-traffic, a ring read whose
        start bit is sampled at the fourth rising edge after the release, then
        all four soft reset bits together at a random point of the stream.
      - 6
-     - 19 (stops)
+     - 3.2 (stops)
+
+Simulation speed
+----------------
+
+The sign-off repeats every run for the netlist simulations and for each
+mutant, so all runs together are held to 40 s. The first version of the bench
+took 321 s for them, one after another on one CPU. A perf profile of the
+workload run showed the time going to the scheduler rather than the design:
+20% in computing the ``act`` triggers, 10% in one signed compare and over a
+third in resuming waiting processes. We made three changes in the bench:
+
+* The ring master made every caller wait with ``wait (completed > ticket)``.
+  Verilator inlines the access task, so each of its 205 call sites became a
+  trigger of its own, tested at every time step. Callers now wait on an event
+  that the ring master raises after each frame (workload 13.4 s to 3.1 s).
+* Eight delays took their value from variables: the clock half periods and
+  phases, the watchdog, the two ``rst_n`` pulses, the reset hold, the settle
+  poll and the random ``rst_n`` point. One such delay makes Verilator prepare
+  for ``#0`` at every time step. All delays are now constants. The clocks have
+  fixed half periods, and ``clk_core`` falls back to steps of 1 ns down to
+  1 ps for a ``+period_ns`` other than 8.695. Long waits are loops of 1 us
+  (workload 2.9 s to about 2 s).
+* The SDRAM model woke 2.5 ns and 6.0 ns after every ``clk_sdram`` edge to
+  time ``sdram_dq``. It now wakes only after an edge that drives or releases
+  the bus (workload 3.1 s to 2.9 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - One CPU, one run after another
+     - Before
+     - After
+   * - All 11 runs
+     - 321.3 s
+     - 46.4 s
+   * - workload
+     - 12.4 s (29 us/s)
+     - 2.2 s (166 us/s)
+   * - reset_host
+     - 60.6 s
+     - 7.2 s
+
+Every run prints the same figures, end time and failures as before, except that
+the random ``rst_n`` point of reset_all now falls 0.1 us later at seed 1 with
+the same failures. Repeated timings on the build machine spread by up to 30%,
+because other work shares it.
+
+A delay cell model with 0.383 ns on each of the 12 stages of the display
+clock delay line added 24 time steps to every ``clk_pixel`` cycle, about half
+of the remaining time. It was removed, and the panel receiver samples 4.6 ns
+after each ``disp_clk`` edge instead.
+Plain models of the three SRAMs made the oversize run 4% faster (2.97 s
+against 3.10 s), inside the spread, so the kit's models stay. Runs were not
+merged, so every run still pays its own SDRAM init.
 
 Results
 =======
@@ -225,9 +283,8 @@ Decisions
 Known weaknesses
 ================
 
-* The runs take far longer than 40 s together. The design simulates at about
-  38 us of simulated time per second, every run spends 100 us in SDRAM init,
-  and one literal tile takes 107 us to decode.
+* All runs take 46.4 s together, over the 40 s budget. The delay cell model
+  takes about half of that (see Simulation speed).
 * The rate check of the workload rests on one round of tiles, and the goal
   leaves under 1% of margin above the four-cycle loop.
 * The host and core sweeps place the reset at five phases of the host cycle
@@ -240,6 +297,3 @@ Known weaknesses
   frame a tile write goes in row order and outruns the raster, so the run
   cannot tell a guard that is too short. The frame check itself was seen to
   fail on wrong content while the bench was brought up.
-* In the four-state simulator the oversize run stops at 20.56 us on the lane
-  assertion ``writeback_fixed_latency`` in every lane. Only the Verilator
-  results above were checked in full.

@@ -25,7 +25,6 @@ fail() {
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 TB=$ROOT/tests/four_state/tb_four_state.sv
-DELAY_MODEL=$ROOT/tb/models/sg13g2_dlygate4sd3_1.v
 
 KIT_MODELS=(
   "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -38,7 +37,7 @@ KIT_MODELS=(
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 
-for file in "$TB" "$DELAY_MODEL" "${KIT_MODELS[@]}"; do
+for file in "$TB" "${KIT_MODELS[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -63,7 +62,7 @@ mkdir -p "$WORK" || fail "cannot make $WORK"
 LIST=$WORK/files.f
 LOG=$WORK/four_state.log
 {
-  printf '%s\n' "${DESIGN[@]}" "$DELAY_MODEL" "$TB"
+  printf '%s\n' "${DESIGN[@]}" "$TB"
   for file in "${KIT_MODELS[@]}"; do
     printf -- '-v %s\n' "$file"
   done
