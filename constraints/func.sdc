@@ -38,12 +38,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# With scan_en held low a scan flop never passes its scan data input. The library makes that setup check
-# conditional on SCE, which the timer still reports under case analysis, so the chain links from host_data and
-# between flops of different clocks would be timed as crossings. They are timed in shift instead.
+# With scan_en held low a scan flop never passes its scan data input (case analysis above), but the timer still
+# checks it, so the chain links from host_data and between flops of different clocks would be timed as
+# crossings. They keep the scan clock's period as their bound and are timed for real in shift.
 set scan_data_pins [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data_pins] > 0} {
-    set_false_path -to $scan_data_pins
+    set_max_delay 50.000 -ignore_clock_latency -to $scan_data_pins
+    set_false_path -hold -to $scan_data_pins
 }
 
 source constraints/board.tcl

@@ -17,5 +17,5 @@ foreach {control value} {"Tracks/Pref" false "Tracks/Non Pref" false "Misc/Insta
   lappend options -display_option [list $control $value]
 }
 
-save_image -width 800 {*}$options $picture
+save_image -width 480 {*}$options $picture
 puts "Picture: $picture"
