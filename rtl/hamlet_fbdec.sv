@@ -514,6 +514,7 @@ module hamlet_fbdec
     .bridge_read_data_valid  (bridge_read_valid),
     .bridge_read_data_ready  (bridge_read_ready),
     .bridge_read_data        (bridge_read_data),
+    .bridge_read_data_count  (bridge_read_count),
     .bridge_completion_valid (bridge_completion_valid),
     .bridge_completion_ready (bridge_completion_ready),
     .bridge_completion_data  (bridge_completion_data),
@@ -521,9 +522,6 @@ module hamlet_fbdec
     .bridge_link_up          (bridge_link_up),
     .sdram_dropped           (status_bridge_sdram_dropped)
   );
-
-  // The bridge gives no fill count for its read data FIFO, so the arbiter sees it empty.
-  assign bridge_read_count = 5'd0;
 
   // SDRAM ARBITER
   logic        fetch_request_valid;

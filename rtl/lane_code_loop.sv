@@ -494,10 +494,28 @@ module lane_code_loop (
   // ASSERTIONS
 `ifndef SYNTHESIS
   // A started code reaches stage 4 exactly three cycles later and no stage is skipped or held.
-  stage_2_follows_start: assert property (@(posedge clk) disable iff (!rst_n) code_start |=> stage_2);
-  stage_3_follows_2: assert property (@(posedge clk) disable iff (!rst_n) stage_2 |=> stage_3);
-  stage_4_follows_3: assert property (@(posedge clk) disable iff (!rst_n) stage_3 |=> stage_4);
-  stage_4_from_start: assert property (@(posedge clk) disable iff (!rst_n) stage_4 |-> $past(code_start, 3));
+  // The history of each stage is kept in flops reset with the loop. The lane clock stops during a
+  // core reset, so an attempt begun before it would otherwise end at the first edge after it.
+  logic [2:0] start_history;
+  logic       stage_2_before;
+  logic       stage_3_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_history <= '0;
+      stage_2_before <= 1'b0;
+      stage_3_before <= 1'b0;
+    end else begin
+      start_history <= {start_history[1:0], code_start};
+      stage_2_before <= stage_2;
+      stage_3_before <= stage_3;
+    end
+  end
+
+  stage_2_follows_start: assert property (@(posedge clk) disable iff (!rst_n) start_history[0] |-> stage_2);
+  stage_3_follows_2: assert property (@(posedge clk) disable iff (!rst_n) stage_2_before |-> stage_3);
+  stage_4_follows_3: assert property (@(posedge clk) disable iff (!rst_n) stage_3_before |-> stage_4);
+  stage_4_from_start: assert property (@(posedge clk) disable iff (!rst_n) stage_4 |-> start_history[2]);
 `endif
 
 endmodule

@@ -173,17 +173,19 @@ module lane_pool (
   logic       writeback_active;
   logic [5:0] writeback_base;
   logic [5:0] writeback_rows_done;
-  logic [5:0] last_read_row;
   logic [6:0] read_sum;
   logic [5:0] read_row;
+  logic [6:0] done_sum;
   logic [5:0] done_row;
 
   assign read_sum = 7'(writeback_base) + 7'(writeback_row);
   assign read_row = (read_sum >= 7'(POOL_ROWS)) ? 6'(read_sum - 7'(POOL_ROWS)) : read_sum[5:0];
   assign writeback_address = {read_row, writeback_word};
 
-  // A done pulse in the same cycle as a read names the row of that read.
-  assign done_row = writeback_read ? read_row : last_read_row;
+  // Rows are done in order, so a done pulse names the row at the done count. After a link drop the
+  // combiner releases rows that were never read.
+  assign done_sum = 7'(writeback_base) + 7'(writeback_rows_done);
+  assign done_row = (done_sum >= 7'(POOL_ROWS)) ? 6'(done_sum - 7'(POOL_ROWS)) : done_sum[5:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,13 +195,9 @@ module lane_pool (
       writeback_y <= '0;
       writeback_base <= '0;
       writeback_rows_done <= '0;
-      last_read_row <= '0;
     end else begin
       if (writeback_ready) begin
         writeback_valid <= 1'b0;
-      end
-      if (writeback_read) begin
-        last_read_row <= read_row;
       end
       if (writeback_row_done) begin
         writeback_rows_done <= writeback_rows_done + 6'd1;

@@ -228,10 +228,22 @@ module lane_tile_port (
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // The read history is kept in flops reset with the lane. $past has no history before the gated
+  // clock's first edges and reads X there in a four-state simulator.
+  logic [3:0] writeback_read_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_read_history <= '0;
+    end else begin
+      writeback_read_history <= {writeback_read_history[2:0], writeback_read};
+    end
+  end
+
   ring_never_overfilled: assert property (@(posedge clk) disable iff (!rst_n)
     (payload_valid && payload_ready) |-> (ring_free_words != 8'd0));
   writeback_fixed_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    writeback_data_valid == $past(writeback_read, 4));
+    writeback_data_valid == writeback_read_history[3]);
 `endif
 
 endmodule

@@ -37,7 +37,7 @@ module reg_ring
   input  logic [LANES-1:0]  core_tile_error,
   input  logic              core_bad_packet,
   input  logic              core_dropped,
-  input  logic              core_stream_stopped,
+  input  logic              core_stream_stopped,   // level
 
   // SDRAM DOMAIN
   input  logic              clk_sdram,
@@ -54,16 +54,16 @@ module reg_ring
 );
 
   localparam int FRAME_BITS = 45;
-  localparam int CHANNELS = 11;
+  localparam int CHANNELS = 10;
   localparam int DOMAINS = 3;
 
-  // Event channels 0 to 8 are the STATUS bits of the same number.
+  // Event channels 0 to 7 are the STATUS bits of the same number.
   localparam int CHANNEL_LATE_LINE = 4;
-  localparam int CHANNEL_TILE_DONE = 9;
-  localparam int CHANNEL_HELD_TILE = 10;
+  localparam int CHANNEL_TILE_DONE = 8;
+  localparam int CHANNEL_HELD_TILE = 9;
 
   // Source domain of each channel: 0 core, 1 SDRAM, 2 pixel.
-  localparam int CHANNEL_DOMAIN [CHANNELS] = '{0, 0, 0, 0, 2, 0, 1, 2, 0, 1, 1};
+  localparam int CHANNEL_DOMAIN [CHANNELS] = '{0, 0, 0, 0, 2, 0, 1, 2, 1, 1};
 
   // CROSSING RESETS
   // Each crossing to the ring is reset from both sides, so a domain reset alone
@@ -113,9 +113,8 @@ module reg_ring
   assign channel_event[5] = core_dropped;
   assign channel_event[6] = sdram_dropped;
   assign channel_event[7] = pixel_dropped;
-  assign channel_event[8] = core_stream_stopped;
-  assign channel_event[9] = sdram_tile_done;
-  assign channel_event[10] = sdram_held_tile;
+  assign channel_event[8] = sdram_tile_done;
+  assign channel_event[9] = sdram_held_tile;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     localparam int DOMAIN = CHANNEL_DOMAIN[c];
@@ -242,7 +241,7 @@ module reg_ring
       soft_reset_reg <= '0;
       fb_row <= 12'd0;
       hold_row <= 12'd512;
-      guard <= 6'd2;
+      guard <= 6'd12;
       h_active <= 11'd1024;
       h_total <= 12'd1200;
       h_sync_start <= 12'd1064;
@@ -290,28 +289,31 @@ module reg_ring
   );
 
   // STATUS
-  // An event in the cycle of a write-1-to-clear keeps its bit set. Writing
-  // CONTROL.stream_start also clears stream_stopped.
-  logic [8:0] status_reg;
-  logic [8:0] status_clear;
+  // An event in the cycle of a write-1-to-clear keeps its bit set.
+  logic [7:0] status_reg;
+  logic [7:0] status_clear;
 
-  always_comb begin
-    status_clear = '0;
-    if (register_write && frame_address == REG_STATUS) begin
-      status_clear = frame_data[8:0];
-    end
-    if (stream_start_write) begin
-      status_clear[8] = 1'b1;
-    end
-  end
+  assign status_clear = (register_write && frame_address == REG_STATUS) ? frame_data[7:0] : 8'd0;
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       status_reg <= '0;
     end else begin
-      status_reg <= (status_reg & ~status_clear) | channel_arrived[8:0];
+      status_reg <= (status_reg & ~status_clear) | channel_arrived[7:0];
     end
   end
+
+  // STREAM STOPPED LEVEL
+  // The running level is synchronized rather than the stopped one, so the bit reads 1 from the
+  // ring reset on. A core reset forces the source low at once.
+  logic stream_running;
+
+  sync_bit u_stream_running (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_n),
+    .d     (!core_stream_stopped),
+    .q     (stream_running)
+  );
 
   // COUNTERS
   logic [31:0] tiles_done_reg;
@@ -350,7 +352,7 @@ module reg_ring
     case (frame_address)
       REG_ID:           read_value = ID_VALUE + 32'(LANES);
       REG_CONTROL:      read_value = {24'd0, soft_reset_reg, 3'd0, scanout_enable_reg};
-      REG_STATUS:       read_value = {23'd0, status_reg};
+      REG_STATUS:       read_value = {23'd0, !stream_running, status_reg};
       REG_TILES_DONE:   read_value = tiles_done_reg;
       REG_LATE_LINES:   read_value = late_lines_reg;
       REG_FB_ROW:       read_value = {20'd0, fb_row};

@@ -43,6 +43,7 @@ module sdram_bridge
   input  logic                    bridge_read_data_valid,
   output logic                    bridge_read_data_ready,
   input  logic [LANE_BITS+63:0]   bridge_read_data,
+  output logic [4:0]              bridge_read_data_count,
   input  logic                    bridge_completion_valid,
   output logic                    bridge_completion_ready,
   input  logic [9:0]              bridge_completion_data,
@@ -173,13 +174,15 @@ module sdram_bridge
     .rd_count ()
   );
 
-  async_fifo #(.WIDTH(LANE_BITS + 64), .DEPTH_LOG2(2)) u_read_data_fifo (
+  // Sixteen words hold the two row reads the arbiter may have in flight, which it
+  // issues only when the fill count leaves room for them.
+  async_fifo #(.WIDTH(LANE_BITS + 64), .DEPTH_LOG2(4)) u_read_data_fifo (
     .wr_clk   (clk_sdram),
     .wr_rst_n (link_rst_sdram_n),
     .wr_valid (bridge_read_data_valid),
     .wr_ready (bridge_read_data_ready),
     .wr_data  (bridge_read_data),
-    .wr_count (),
+    .wr_count (bridge_read_data_count),
     .rd_clk   (clk_core),
     .rd_rst_n (link_rst_core_n),
     .rd_valid (read_data_valid),

@@ -48,10 +48,10 @@ module stream_parser
   input  logic                          sdram_link_up,
   input  logic                          sdram_quiet,
 
-  // STATUS PULSES
+  // STATUS
   output logic                          status_bad_packet,
   output logic                          status_core_dropped,
-  output logic                          status_stream_stopped
+  output logic                          status_stream_stopped   // level
 );
 
   typedef enum logic [3:0] {
@@ -83,8 +83,6 @@ module stream_parser
   logic                       current_valid;
 
   logic                       stream_enabled_reg;
-  logic                       host_link_up_prev;
-  logic                       reset_reported;
   logic                       drop_now;
 
   // header
@@ -162,7 +160,6 @@ module stream_parser
   // status
   logic                       bad_packet_reg;
   logic                       core_dropped_reg;
-  logic                       stream_stopped_reg;
 
   // STREAM CONTROL
   // A tile of zero length is whole once its descriptor is out.
@@ -171,13 +168,7 @@ module stream_parser
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       stream_enabled_reg <= 1'b0;
-      host_link_up_prev <= 1'b0;
-      reset_reported <= 1'b0;
-      stream_stopped_reg <= 1'b0;
     end else begin
-      host_link_up_prev <= host_link_up;
-      reset_reported <= 1'b1;
-      stream_stopped_reg <= !reset_reported || (host_link_up_prev && !host_link_up && stream_enabled_reg);
       if (!host_link_up) begin
         stream_enabled_reg <= 1'b0;
       end else if (stream_start) begin
@@ -623,6 +614,6 @@ module stream_parser
   assign tile_valid = tile_valid_reg;
   assign status_bad_packet = bad_packet_reg;
   assign status_core_dropped = core_dropped_reg;
-  assign status_stream_stopped = stream_stopped_reg;
+  assign status_stream_stopped = !stream_enabled_reg;
 
 endmodule
