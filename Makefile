@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
+PYTHON_EXE ?= python3
 export LAYOUT_DIR LAYOUT_THREADS
 
 include tools/tools.mk
@@ -54,7 +55,43 @@ $(LAYOUT_DIR)/6_place.sig: $(LAYOUT_DIR)/5_pdn.sig flow/place.tcl FORCE
 $(LAYOUT_DIR)/6_place.odb: $(LAYOUT_DIR)/6_place.sig $(LAYOUT_DIR)/5_pdn.odb
 	$(PNR_RUN) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1
 
-.PHONY: floorplan place picture check-floorplan
+$(LAYOUT_DIR)/7_cts.sig: $(LAYOUT_DIR)/6_place.sig flow/cts.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.sig $(LAYOUT_DIR)/6_place.odb
+	$(PNR_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1
+
+$(LAYOUT_DIR)/8_route.sig: $(LAYOUT_DIR)/7_cts.sig flow/route.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.sig $(LAYOUT_DIR)/7_cts.odb
+	$(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1
+
+$(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/8_route.sig flow/finish.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sig $(LAYOUT_DIR)/8_route.odb
+	$(PNR_RUN) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1
+
+$(LAYOUT_DIR)/gds.sig: $(LAYOUT_DIR)/final.sig flow/gds.py FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sig $(LAYOUT_DIR)/final.odb
+	$(PYTHON_EXE) flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1
+
+# HAND-OFF VIEWS
+# LEF, Liberty for each corner (one session a corner), SPEF, netlist and SDC.
+VIEW_CORNERS := slow typ fast
+$(LAYOUT_DIR)/views/done: $(LAYOUT_DIR)/final.odb flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+.PHONY: floorplan place cts route gds views picture check-floorplan clock-report
+cts: $(LAYOUT_DIR)/7_cts.odb
+route: $(LAYOUT_DIR)/8_route.odb
+gds: $(LAYOUT_DIR)/final.gds
+views: $(LAYOUT_DIR)/views/done
+
+clock-report: $(LAYOUT_DIR)/final.odb
+	$(PNR_RUN) scripts/clock_report.tcl
 floorplan: $(LAYOUT_DIR)/5_pdn.odb
 place: $(LAYOUT_DIR)/6_place.odb
 
@@ -77,12 +114,18 @@ scan-shift: $(LAYOUT_DIR)/6_place.odb
 
 SIGNOFF_CONFIG := signoff/hamlet_fbdec.toml
 
-.PHONY: signoff-quick signoff-early
+.PHONY: signoff signoff-quick signoff-early
+# The whole sign-off from a clean build: every stage to GDS, the views, the command and the project's own checks.
+signoff: $(LAYOUT_DIR)/final.gds views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-floorplan four-state scan-shift clock-report
+	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v
+
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/quick
 
 signoff-early: $(LAYOUT_DIR)/6_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
 
