@@ -63,30 +63,39 @@ Checks made in every run:
 * Display: line and frame periods, ``disp_de`` width and its distance to
   ``disp_hsync``, sync widths, active lines per frame, zero data in blanking,
   RGB888 values that are RGB565 expanded by bit replication, all outputs 0
-  while the pixel domain is in reset.
+  while the pixel domain is in reset. The timing is not judged from the ring
+  frame that sets a pixel reset bit (or from ``rst_n`` falling) until scan-out
+  restarts, because the reset can take effect at any point after that frame.
 * Framebuffer: at the end of each run (and after each reset) every one of
   the 608 tile positions is read from the SDRAM model through the address map
   and compared with the model, untouched positions included.
+* Tile count: ``TILES_DONE`` reaches exactly the number of tiles sent where no
+  tile can be lost. After a reset it must have grown by at least the tiles
+  sent since, and by no more than those plus the tiles still open at the
+  reset.
 * STATUS: the tile and packet bits the model expects, and no others, then
   cleared by writing 1.
 
 Runs
 ====
 
-The run times are wall-clock seconds from the last full set of runs on the
-committed RTL (LANES = 3, seed 1). The bench was built as the sign-off builds
-it (Verilator 5.046, ``--binary --timing``, the kit's cell, IO and SRAM
-models), and the runs went one after another on one CPU of the build machine. Together they take 46.4 s, which is
-over the 40 s budget (see Simulation speed).
+All eleven runs pass at seeds 1 and 2 on the RTL of commit 479e98e. The
+times are wall-clock seconds at seed 1, with the runs one after another on
+one CPU of the build machine (CPU 9). The bench was built with Verilator
+5.046 (``--binary --timing``) and the kit's cell, IO and SRAM models. Together the runs take 22.6 s, under the 40 s budget. Three timings
+of the bench at seed 1 gave 19.8 s, 22.6 s and 23.8 s. The five reset runs
+also passed at seeds 3 and 4, and all of them but reset_pixel, which was not
+run there, at seed 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 15 15
+   :widths: 14 52 10 10 14
 
    * - Run
      - What it checks
      - Review finding
-     - Time
+     - Result
+     - Time (s)
    * - workload
      - Literal tiles at scattered positions, 8.9 bits a pixel, scan-out at the
        panel timing. Rate of tile pixels written to SDRAM between two whole
@@ -94,23 +103,24 @@ over the 40 s budget (see Simulation speed).
        against 9.5 Mpixel/s per lane. A lane that waits on write-back or a
        code loop longer than four cycles shows as a lower rate.
      - 1, 2, 3
-     - 2.2
+     - pass
+     - 0.92
    * - raster
-     - Small frame (H_ACTIVE 64, H_TOTAL 96, V_ACTIVE 32, V_TOTAL 56, GUARD
-       12) so frames come every 119 us. Tiles in tile rows 0 to 2, intra and
-       delta, scan-out enabled while tiles are being written. Every frame's
-       tile regions must each equal one whole version of that tile, never
-       older than the previous frame's. Needs at least one held tile and no
-       late line after the first frame.
+     - Tiles in tile rows 0 to 2, intra and delta, scan-out enabled while
+       tiles are being written. Every frame's tile regions must each equal
+       one whole version of that tile, never older than the previous frame's.
+       Needs at least one held tile and no late line after the first frame.
      - 1
-     - 3.8
+     - pass
+     - 1.52
    * - dispatch
      - Ten cache-heavy tiles sent three times: plain, with 30% valid gaps after
        a table packet and one extra tile, and reversed after two extra tiles,
        so each tile meets another lane. Framebuffer at FB_ROW 1024 and
        HOLD_ROW 2048. All three copies must match each other and the model.
      - 4
-     - 4.3
+     - pass
+     - 2.44
    * - malformed
      - Register reset values, widths, unused addresses, frames for other nodes.
        Then one status bit at a time: short payload, long payload, code past
@@ -118,50 +128,103 @@ over the 40 s budget (see Simulation speed).
        of range (payload consumed, TILES_DONE unchanged), empty delta payload,
        and short and long tiles straight into a table packet.
      - 9
-     - 3.8
+     - pass
+     - 1.83
    * - oversize
      - Noise tiles of 2,048 bytes and one of 3,548 bytes with a long tail,
        beside short tiles and a delta tile cut halfway.
      -
-     - 1.7
+     - pass
+     - 0.86
    * - delta
      - Delta tiles on written and untouched positions, scan-out at the panel
        timing. Figure ``delta_mpixel_s`` from the first delta packet to the
        last delta tile written.
      - 15
-     - 3.7
+     - pass
+     - 1.40
    * - reset_host
      - Host soft reset in mid-traffic, then five more with the reset frame
        moved one ring cycle at a time (4.2 ns steps over the host cycle) with
        bytes crossing the host FIFO. ``host_ready`` low from the reset to
        ``stream_start``, ``stream_stopped`` set, the stream restarted with a
-       table packet and the lost tiles sent again.
+       table packet and new tiles at the batch positions.
      - 6
-     - 7.2
+     - pass
+     - 2.63
    * - reset_core
      - The same for the core domain.
      - 6
-     - 2.6 (stops)
+     - pass
+     - 2.60
    * - reset_sdram
      - SDRAM soft reset during write traffic until one lands inside a write
        burst (up to three). Nothing written from shortly after the reset to the
        next PRECHARGE ALL, which must be the first command, then a full init.
-       Lost tiles sent again.
+       New tiles at the batch positions after each reset.
      - 8
-     - 7.4
+     - pass
+     - 3.17
    * - reset_pixel
-     - Small frame as in raster. A 300 us pixel reset while tiles under the
-       frozen raster must complete, then one at the minimum length in
-       mid-traffic. Outputs 0 in reset, display timing and every tile region
-       checked again after it.
+     - A 300 us pixel reset while tiles under the frozen raster must
+       complete, then one at the minimum length in mid-traffic. Outputs 0 in
+       reset, display timing and every tile region checked again after it.
      - 5
-     - 6.6
+     - pass
+     - 2.76
    * - reset_all
      - ``rst_n`` low for 8 ``clk_ring`` cycles in mid-traffic, a ring read whose
-       start bit is sampled at the fourth rising edge after the release, then
-       all four soft reset bits together at a random point of the stream.
+       start bit is sampled at the fourth rising edge after the release, the
+       timing registers back at their reset values, then all four soft reset
+       bits together at a random point of the stream.
      - 6
-     - 3.2 (stops)
+     - pass
+     - 2.30
+
+Frames
+------
+
+Two frames are used. The panel timing is the reset value of the
+timing registers (1024 x 600, 625 lines of 26.67 us, 16.7 ms a frame). The
+small frame has H_ACTIVE 64, H_TOTAL 96, H_SYNC 72 to 80, V_ACTIVE 32,
+V_TOTAL 56, V_SYNC 40 to 42 and GUARD 12, so a line lasts 2.13 us and a frame
+119.5 us. Its line of 96 clocks is longer than the 1.7 us that a fetch of
+64 pixels needs (specification, Line fetch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Runs
+     - Frame
+     - Reason
+   * - workload, delta
+     - panel timing
+     - The rate figures must see the scan-out traffic of the real panel.
+       Tiles still held at the end are counted and left out of the compare.
+   * - dispatch
+     - panel timing
+     - Its tiles are in tile rows 2 to 18, which the raster does not reach
+       within the run, so every tile is waited for.
+   * - malformed, oversize
+     - none
+     - Scan-out stays off, so no tile is held.
+   * - raster, reset_pixel
+     - small frame
+     - Several whole frames must be seen and checked.
+   * - reset_host, reset_core, reset_sdram, reset_all
+     - small frame
+     - A tile for tile row 0 is held while the fetch line is in the last
+       GUARD lines of blanking or in lines 0 to 31. Scan-out starts at line
+       V_TOTAL - GUARD, so at the panel timing such a tile waits up to 44 lines
+       (1.17 ms) and the next tile for its position, and with it the stream,
+       waits as long. In the small frame the same 44 lines last 94 us.
+
+Each run that resets the chip waits until every position of its batch shows
+the newest tile in the SDRAM model, then reads ``TILES_DONE``. The stream and
+the batch may each take up to four frames of the programmed timing (478 us in
+the small frame): a held tile waits less than one frame for its row, and the
+rest covers the copies queued ahead of it and an SDRAM init.
 
 Simulation speed
 ----------------
@@ -215,13 +278,32 @@ clock delay line added 24 time steps to every ``clk_pixel`` cycle, about half
 of the remaining time. It was removed, and the panel receiver samples 4.6 ns
 after each ``disp_clk`` edge instead.
 Plain models of the three SRAMs made the oversize run 4% faster (2.97 s
-against 3.10 s), inside the spread, so the kit's models stay. Runs were not
-merged, so every run still pays its own SDRAM init.
+against 3.10 s), inside the spread, so the kit's models stay.
+
+The reset runs then moved to the small frame and wait for their batch to
+land instead of for a quiet ``TILES_DONE``. Each ends after 0.8 ms to 1.3 ms
+of simulated time, well inside the 2 ms watchdog. Runs were not merged, so
+every run still pays its own SDRAM init. Both builds were timed back to back
+on CPU 9 at seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - One CPU, one run after another
+     - Panel timing, settle waits
+     - Small frame, batch waits
+   * - All 11 runs
+     - 22.2 s (4 runs fail)
+     - 22.6 s
+   * - Five reset runs
+     - 13.8 s
+     - 13.5 s
 
 Results
 =======
 
-From the last full set of runs, LANES = 3, seed 1:
+From the runs timed above, LANES = 3, seed 1:
 
 .. list-table::
    :header-rows: 1
@@ -232,30 +314,73 @@ From the last full set of runs, LANES = 3, seed 1:
      - Run
    * - ``mpixel_s``
      - 28.68
-     - workload (9.56 per lane against 9.5; 12,317 core cycles for one round,
-       12.03 cycles a literal pixel)
+     - workload (9.56 per lane against 9.5)
    * - ``delta_mpixel_s``
-     - 27.11
+     - 40.51
      - delta
-   * - held tiles
+   * - ``held_tiles``
      - 7
-     - raster, 4 frames and 8 tile regions checked
+     - raster, 4 frames checked
+   * - ``held_tiles``
+     - 1, 1, 7, 2, 1
+     - reset_host, reset_core, reset_sdram, reset_pixel, reset_all
    * - longest refresh gap
-     - 1,497 cycles
-     - delta (every run stays under 1,560)
+     - 1,491 cycles
+     - (every run stays under 1,560)
 
-Runs reset_core, reset_sdram and reset_all fail on the design as it stands:
+At seed 2 the reset runs held 0, 0, 3, 2 and 1 tiles. The second SDRAM reset
+landed inside a write burst at both seeds.
 
-* reset_core: ``STATUS.stream_stopped`` reads 0 (STATUS 0x50) 20 us after a
-  core soft reset, and after the next core reset the lane assertion
-  ``stage_4_follows_3`` fails at 560.9 us, which stops the run.
-* reset_sdram: the SDRAM model sees nothing written after the reset and
-  PRECHARGE ALL first, but the stream then stalls (898 bytes left on the host
-  bus, TILES_DONE 3 where at least 19 tiles should be done) and 13 tiles
-  differ from the model.
-* reset_all: the ``rst_n`` part passes. After all four soft resets together
-  ``stream_stopped`` reads 0 (STATUS 0x10), and the lane assertion
-  ``stage_2_follows_start`` fails at 589.2 us.
+Before the reset runs used the small frame, reset_host, reset_core,
+reset_sdram and reset_all failed at seed 1 and passed at seed 2. In each
+failure a tile in tile row 0 was still in a hold slot when the bench gave up
+waiting:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Run
+     - Seed 1 on the panel timing, 60 us settle
+     - Small frame, batch wait
+   * - reset_host
+     - host bus stalled with 333 bytes left, TILES_DONE 24 of at least 25
+     - pass
+   * - reset_core
+     - TILES_DONE 13 of at least 14, host bus stalled with 724 bytes left
+     - pass
+   * - reset_sdram
+     - tile (7,0) differs from the model
+     - pass
+   * - reset_all
+     - TILES_DONE 18 of at least 20, tiles (11,0) and (28,0) differ
+     - pass
+
+The panel receiver used to go on judging the timing for 400 ns after the
+frame that sets a pixel reset, and for 50 ns after ``rst_n`` fell. A bench
+with that behaviour restored failed reset_all at seeds 1, 3, 5 and 6 with
+``de 20 clocks wide``, ``hsync 1 clocks wide`` and ``sync or de changed
+between the two edges of one pixel``. The fixed bench passed reset_all at
+seeds 1 to 6.
+
+The new checks were each seen to fail on a bad input. A bench whose model
+takes one more tile at a batch position than the stream carries failed
+reset_core and reset_all with ``batch not in the framebuffer 478.0 us after
+the host queue emptied``. A bench that expects one tile more than each batch
+failed reset_host at each of its six waits (``TILES_DONE reads 22`` with 23
+expected at least), and one that allows one tile fewer after ``rst_n`` failed
+reset_all with ``TILES_DONE reads 10, expected 10 to 9``. A bench that
+expects H_ACTIVE at 1023 after ``rst_n`` failed reset_all with
+``H_ACTIVE after reset reads 00000400, expected 000003ff``.
+
+The sign-off's design and bench checks do not pass on this bench yet. In its
+build the RTL does not elaborate, because the four IO corner cells
+(``sg13g2_Corner``) have no model among the corner Liberty files. With the
+kit's dummy IO Liberty added to the corners in a scratch copy of the
+configuration, the design check passed and all eleven runs failed with
+tiles reading 0 in the SDRAM model, where the same bench passes with the
+kit's IO models. Its ``sdram_dq`` pads there drive the bus while the output
+enable is low.
 
 Review findings 7 and 10 to 14 are covered by the scan shift simulation,
 sign-off timing and the placement runs, not by this testbench.
@@ -270,9 +395,17 @@ Decisions
   ``host_ready`` low) start 400 ns after the ring sampled the last bit of the
   frame that sets the bit, because the time from that bit to the reset
   inside the design is not specified.
-* After a reset, only intra tiles are sent again, because they decode the same
-  every time, so the final framebuffer must match the model whichever tiles
-  were lost.
+* After a reset, every batch position gets a new intra tile that differs from
+  every tile sent there before. Intra tiles do not depend on what was lost, so
+  the final framebuffer must match the model, and a tile from before the
+  reset that lands after the new one shows as a wrong tile.
+* The bench does not wait for a fixed quiet time after a reset. A held tile
+  is not counted in ``TILES_DONE`` until its copy, and the next tile for its
+  position waits for it in the parser, so the wait ends when the SDRAM model
+  holds the new tile at every batch position. The tiles from before the
+  reset land first, because a busy position holds the stream and, after a
+  core or SDRAM reset, the parser drains. The upper bound on ``TILES_DONE``
+  counts the whole previous batch as still open.
 * A window that runs past the payload end and matches no code is accepted as
   either ``tile_short`` or ``tile_error``, because the two rules overlap
   there. The builder never makes a context 1 or 2 symbol out of its range.
@@ -283,8 +416,6 @@ Decisions
 Known weaknesses
 ================
 
-* All runs take 46.4 s together, over the 40 s budget. The delay cell model
-  takes about half of that (see Simulation speed).
 * The rate check of the workload rests on one round of tiles, and the goal
   leaves under 1% of margin above the four-cycle loop.
 * The host and core sweeps place the reset at five phases of the host cycle
@@ -297,3 +428,16 @@ Known weaknesses
   frame a tile write goes in row order and outruns the raster, so the run
   cannot tell a guard that is too short. The frame check itself was seen to
   fail on wrong content while the bench was brought up.
+* In the small frame the 12-line guard lasts 25.6 us, less than the longest
+  unit that the specification derives (166 us at LANES = 3). The reset runs
+  do not check frame content, so they cannot show a unit that overruns the
+  guard either.
+* The reset runs are not run at the panel timing, where a tile for tile row
+  0 can be held for 1.17 ms after scan-out starts.
+* Few tiles are held in the reset runs (0 to 7 in a run), and none of them
+  forces a tile into a hold slot at the moment of a core reset. Whether the
+  copy of a held tile survives a core reset is therefore left to chance.
+* A tile from before a reset that lands after the run's last compare is not
+  seen.
+* The timing of the display is not judged for up to 400 ns before the pixel
+  reset is known to be active, so a wrong sync edge in that window is missed.
