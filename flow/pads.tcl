@@ -21,16 +21,13 @@ foreach side {west south east north} row {IO_WEST IO_SOUTH IO_EAST IO_NORTH} {
 
 # CORNERS
 
-# The corner cells of the netlist take the place and orientation of the
-# corner rows.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_Corner"} {
-    set corners([pad_key [$inst getName]]) $inst
-  }
-}
+# Corner cells carry only the ring's supplies, so the layout makes them here,
+# in the place and orientation of the corner rows.
+set corner_master [[ord::get_db] findMaster sg13g2_Corner]
 foreach row [$block getRows] {
   if {[regexp {^IO_CORNER_(NORTH|SOUTH)_(EAST|WEST)$} [$row getName] -> vertical horizontal]} {
-    set corner $corners(u_corner_[string tolower [string index $vertical 0][string index $horizontal 0]])
+    set name u_corner_[string tolower [string index $vertical 0][string index $horizontal 0]]
+    set corner [odb::dbInst_create $block $corner_master $name]
     $corner setOrient [$row getOrient]
     $corner setLocation {*}[[$row getBBox] ll]
     $corner setPlacementStatus FIRM

@@ -164,12 +164,6 @@ module hamlet_fbdec
   pad_in u_pad_ring_in (.pad (ring_in), .to_core (ring_in_in));
   pad_out u_pad_ring_out (.pad (ring_out), .from_core (ring_out_out));
 
-  // CORNERS
-  (* keep *) sg13g2_Corner u_corner_sw ();
-  (* keep *) sg13g2_Corner u_corner_se ();
-  (* keep *) sg13g2_Corner u_corner_ne ();
-  (* keep *) sg13g2_Corner u_corner_nw ();
-
   // CLOCKS AND RESETS
   logic clk_core_root;
   logic clk_sdram_root;
