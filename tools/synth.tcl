@@ -12,8 +12,6 @@ set_thread_count $threads
 # Standard cells first, since the first library sets the units, and the macros last.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-# The slow IO library has no corner cell. This file adds it, and its other cells are already read.
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_dummy.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
