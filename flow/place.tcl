@@ -166,6 +166,9 @@ $tie_high setPlacementStatus PLACED
 
 global_connect
 estimate_parasitics -placement
+# The display clock delay line is its own function, and repair would take its
+# slow cells for buffers and remove them.
+set_dont_touch [get_cells u_scanout.u_display.u_clock_delay.*]
 repair_design
 detailed_placement
 check_placement -verbose
