@@ -7,6 +7,10 @@ foreach lib $slow_libs {
 read_db $layout_dir/5_pdn.odb
 read_sdc $sdc_file
 
+# The display clock delay line is its own function. Timing-driven placement and
+# repair would take its slow cells for buffers and remove them.
+set_dont_touch [get_cells u_scanout.u_display.u_clock_delay.*]
+
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -166,9 +170,6 @@ $tie_high setPlacementStatus PLACED
 
 global_connect
 estimate_parasitics -placement
-# The display clock delay line is its own function, and repair would take its
-# slow cells for buffers and remove them.
-set_dont_touch [get_cells u_scanout.u_display.u_clock_delay.*]
 repair_design
 detailed_placement
 check_placement -verbose
