@@ -40,18 +40,18 @@ cell_gds_files = [
 ] + [kit_ref / f"sg13g2_sram/gds/{master}.gds" for master in sram_masters]
 layer_map = kit_klayout / "tech/sg13g2.map"
 
-# Activ and GatPoly fill: two squares of Activ and one of GatPoly in a row,
-# repeated on a grid, for 43% Activ and 21% GatPoly where it lies, and then
-# single squares of Activ in what is left. Squares of 4.9 um at a pitch of
-# 6.1 um keep the filler rules on width and spacing (AFil.a, AFil.b, GFil.a,
-# GFil.c, GFil.d) with margin.
-fill_step = (18.3, 6.1)
-activ_fill_boxes = [(0.6, 0.6, 5.5, 5.5), (6.7, 0.6, 11.6, 5.5)]
-gatpoly_fill_boxes = [(12.8, 0.6, 17.7, 5.5)]
-small_fill_step = (6.1, 6.1)
+# Activ and GatPoly fill in squares of 4.9 um at a pitch of 6.1 um, which
+# keeps the filler rules on width and spacing (AFil.a, AFil.b, GFil.a, GFil.c,
+# GFil.d) with margin. Rows of Activ and GatPoly alternating (three of Activ
+# to two of GatPoly) go in first, then pairs, then single squares of Activ
+# where nothing longer fits.
+fill_pitch = 6.1
+fill_square = 4.9
+fill_patterns = ["AGAGA", "AG", "A"]
 cell_keepout = 2.0                 # from every cell outline, above the 1.5 of AFil.i
 seal_keepout = 2.0                 # from the inner edge of the seal ring
 fill_tile = 400.0
+manufacturing_grid = 0.005
 activ_filler = (1, 22)
 gatpoly_filler = (5, 22)
 edge_seal = (39, 0)
@@ -137,21 +137,33 @@ if inner.is_empty():
 inner = inner.sized(-int(seal_keepout / layout.dbu))
 blocked = outlines.sized(int(cell_keepout / layout.dbu))
 
-pattern = layout.create_cell(f"{design}_fill_front_end")
-for box in activ_fill_boxes:
-    pattern.shapes(layout.layer(*activ_filler)).insert(db.DBox(*box))
-for box in gatpoly_fill_boxes:
-    pattern.shapes(layout.layer(*gatpoly_filler)).insert(db.DBox(*box))
-small_pattern = layout.create_cell(f"{design}_fill_activ")
-small_pattern.shapes(layout.layer(*activ_filler)).insert(db.DBox(*activ_fill_boxes[0]))
+grid = int(round(manufacturing_grid / layout.dbu))
+margin = (fill_pitch - fill_square) / 2
+fill_cells = {}
+for kinds in fill_patterns:
+    cell = layout.create_cell(f"{design}_fill_{kinds.lower()}")
+    for column, kind in enumerate(kinds):
+        layer = activ_filler if kind == "A" else gatpoly_filler
+        left = column * fill_pitch + margin
+        cell.shapes(layout.layer(*layer)).insert(db.DBox(left, margin, left + fill_square, margin + fill_square))
+    fill_cells[kinds] = cell
 
 
-def fill(region, cell, step):
-    box = db.DBox(0, 0, *step).to_itype(layout.dbu)
-    row = db.DVector(step[0], 0).to_itype(layout.dbu)
-    column = db.DVector(0, step[1]).to_itype(layout.dbu)
+# Each piece of the free area gets its own origin, on the manufacturing grid
+# at its lower left corner, which places more fill than one origin for the
+# whole die.
+def fill(region, kinds):
+    box = db.DBox(0, 0, len(kinds) * fill_pitch, fill_pitch).to_itype(layout.dbu)
+    row = db.DVector(len(kinds) * fill_pitch, 0).to_itype(layout.dbu)
+    column = db.DVector(0, fill_pitch).to_itype(layout.dbu)
     remaining = db.Region()
-    top.fill_region(region, cell.cell_index(), box, row, column, db.Point(0, 0), remaining, db.Vector(), None)
+    for polygon in region.each():
+        corner = polygon.bbox().p1
+        origin = db.Point(-(-corner.x // grid) * grid, -(-corner.y // grid) * grid)
+        unfilled = db.Region()
+        top.fill_region(db.Region(polygon), fill_cells[kinds].cell_index(), box, row, column, origin, unfilled,
+                        db.Vector(), None)
+        remaining += unfilled
     return remaining
 
 
@@ -161,8 +173,10 @@ bounds = fill_area.bbox()
 for x in range(bounds.left, bounds.right, tile):
     for y in range(bounds.bottom, bounds.top, tile):
         part = fill_area & db.Region(db.Box(x, y, x + tile, y + tile))
-        if not part.is_empty():
-            fill(fill(part, pattern, fill_step), small_pattern, small_fill_step)
+        for kinds in fill_patterns:
+            if part.is_empty():
+                break
+            part = fill(part, kinds)
 
 activ_area = db.Region(top.begin_shapes_rec(layout.layer(*activ_filler))).area() * layout.dbu ** 2
 gatpoly_area = db.Region(top.begin_shapes_rec(layout.layer(*gatpoly_filler))).area() * layout.dbu ** 2
