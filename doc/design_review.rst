@@ -11,10 +11,10 @@ five more cases. Every fix below is part of the specification
 
 The covering runs are testbench runs (workload, raster, dispatch, malformed,
 oversize, delta, and the reset runs reset_host, reset_core, reset_sdram,
-reset_pixel, reset_together and reset_phase), the scan shift simulation, and
+reset_pixel and reset_all), the scan shift simulation, and
 layout runs (the placement run, the floorplan check script, and sign-off
-timing at the slow and fast corners). The state of each row is kept up to
-date as the runs are made.
+timing at the slow and fast corners). The states are those of the testbench
+at commit 81f202c and of the layout runs r02 and r03.
 
 First review
 ============
@@ -39,7 +39,7 @@ First review
        to any lane with room, and SDRAM hold slots that the arbiter copies
        once the row is clear.
      - workload, raster (every frame checked for half-updated tiles)
-     - planned
+     - passes: workload (9.56 Mpixel/s a lane), raster (four frames)
    * - 2
      - With room for one tile only, row 0 of the next tile waited for the
        last write-back, which waited behind a scan-out line. This cost about
@@ -48,7 +48,7 @@ First review
      - Tile buffer split into a 36-row pixel pool with four spare rows and a
        28-row payload ring. Scan-out bursts of at most 128 words.
      - workload, with a check that no lane waits on write-back
-     - planned
+     - passes: workload (9.56 Mpixel/s a lane)
    * - 3
      - A flop in front of the table RAM address added a cycle to the code
        loop on top of the macro's own address register. A literal pixel
@@ -58,7 +58,7 @@ First review
        input not from a flop.
      - workload (assertion of four cycles per code), placement run (code
        loop timing at slow)
-     - planned
+     - passes in the bench (assertion); clk_core +1.22 ns at placement (r03); sign-off timing not run
    * - 4
      - The color cache carried colors from one tile to the next in a lane, so
        a cache hit decoded differently at another LANES or after a core
@@ -67,7 +67,7 @@ First review
      - The cache is loaded from dictionary colors 0 to 15 at the start of
        every tile.
      - dispatch (one stream at two dispatch patterns against the model)
-     - planned
+     - passes: dispatch
    * - 5
      - With the pixel domain in reset the fetch line stayed in one tile row.
        The first tile for that row waited forever and then blocked all
@@ -76,7 +76,7 @@ First review
      - The guard applies only while scan-out runs, and the fetch line is idle
        outside the frame otherwise.
      - reset_pixel
-     - planned
+     - passes: reset_pixel
    * - 6
      - A core reset set the host FIFO read pointer to 0 against a write
        pointer of 13, and the parser read stale bytes. A pixel reset put the
@@ -85,10 +85,10 @@ First review
      - Each crossing is reset by the OR of both sides' resets, synchronized
        into each side. The side that stays up drops its partial work and sets
        a status bit.
-     - reset_host, reset_core, reset_sdram, reset_pixel, reset_together and
-       reset_phase, at the minimum reset length, each with an access in the
+     - reset_host, reset_core, reset_sdram, reset_pixel, reset_all and
+       reset_all, at the minimum reset length, each with an access in the
        first cycle after the reset
-     - planned
+     - passes: reset runs at seeds 1 and 2
    * - 7
      - Shifting through the reset synchronizers and soft reset bits cleared
        the chains while they were being loaded.
@@ -96,7 +96,7 @@ First review
      - In test mode each domain reset is ``rst_n``, through a mux after the
        synchronizer and the soft reset.
      - scan shift simulation through each chain
-     - planned
+     - open: scan shift check on the stitched netlist
    * - 8
      - A reset of the SDRAM domain during a page write left the part writing
        the open row through the whole initialization wait.
@@ -105,7 +105,7 @@ First review
        PRECHARGE ALL.
      - reset_sdram, inside a write burst, with the SDRAM model checking the
        framebuffer
-     - planned
+     - passes: reset_sdram
    * - 9
      - A payload length that did not match its codes hung the lane, and then
        the parser at the next table packet.
@@ -113,7 +113,7 @@ First review
      - Decode ends at the byte count or at 1,024 pixels. Missing pixels keep
        the reference, leftover bytes are dropped, and a status bit is set.
      - malformed (short and long payloads, each followed by a table packet)
-     - planned
+     - passes: malformed
    * - 10
      - With a 1.75 ns capture offset, SDRAM read capture missed setup at the
        slow corner by 0.24 to 0.36 ns once the falling input pad delay and
@@ -122,7 +122,7 @@ First review
      - Capture offset of at least 2.5 ns at slow, with a feedback clock from
        the ``sdram_clk`` pad as the fallback.
      - sign-off timing of ``sdram_dq`` inputs at slow and fast
-     - planned
+     - open: capture leaf of about 2.85 ns built in a clock tree trial; sign-off timing not run
    * - 11
      - A display delay chain of a quarter period (8.5 ns at slow) broke hold
        at the slow corner by 0.55 ns.
@@ -130,21 +130,21 @@ First review
      - Aim at 4.6 ns typical, between 2.9 ns fast and 8.0 ns slow, bounded by
        minimum and maximum delay constraints.
      - sign-off timing of the display outputs on both edges at slow and fast
-     - planned
+     - open: sign-off timing not run
    * - 12
      - A 2,480 um die overlapped the IO cells by 30 um once the kit's 70 um
        bond pads and seal ring offset were counted.
      - medium
      - Die of about 2,610 um for a 1,900 um core.
      - floorplan check script, placement run
-     - planned
+     - passes: floorplan check (r03, die 2,820 um)
    * - 13
      - Lane bands of 310 um left a 39 um strip of logic under the tile RAM
        pins, about 75% dense before hold buffers and ECO space.
      - medium
      - Bands of about 360 um and a north strip of about 160 um.
      - placement run (local density and congestion of each band)
-     - planned
+     - passes at placement (bands at 49.6 to 54.1%, r03); open at global route (overflow)
    * - 14
      - With a tile RAM against the west core edge, seven ``sdram_dq`` pads
        faced the macro and their capture flops could not sit beside them.
@@ -152,7 +152,7 @@ First review
      - A 70 um channel between the west core edge and the lane macros.
      - placement run (distance from each ``sdram_dq`` pad to its capture
        flop), floorplan check script
-     - planned
+     - passes at placement (capture flops 41 to 47 um from their pads, r02)
    * - 15
      - The plan lost only one row burst between delta tiles, but the
        reference fetch ranked behind the other 31 write bursts, and delta
@@ -161,7 +161,7 @@ First review
      - A lane's reference read of row r follows its own write of row r, and
        delta streams are stated as SDRAM-bound near 24 Mpixel/s.
      - delta (reports its rate)
-     - planned
+     - passes: delta prints 40.5 Mpixel/s
 
 The review found sound the pad counts and sides, the macro area and the 52%
 arithmetic, the SRAM pin sides and orientations, SRAM access against the core
@@ -190,7 +190,7 @@ Second review
      - Such a tile goes to the next idle lane with an empty ring, and the
        parser streams its payload as the ring frees up.
      - oversize
-     - planned
+     - passes: oversize
    * - 17
      - After a reset of the core or SDRAM domain alone, the position
        scoreboard and the hold slots disagreed. A late completion could
@@ -200,14 +200,14 @@ Second review
        drained and the SDRAM domain reports quiet, then the whole scoreboard
        is cleared.
      - reset_core, reset_sdram
-     - planned
+     - passes: reset_core, reset_sdram
    * - 18
      - One hold slot per lane cost about 2.2% of throughput, more than the
        0.9% margin, whenever a second tile was held in the same window.
      - medium
      - Four hold slots per lane.
      - workload, raster
-     - planned
+     - passes: workload, raster
    * - 19
      - After a host or core reset alone, the parser restarted in the middle
        of a packet and could not find the next header.
@@ -216,7 +216,7 @@ Second review
        ``CONTROL.stream_start`` through the ring, and the next byte is a
        packet start.
      - reset_host, reset_core
-     - planned
+     - passes: reset_host, reset_core
    * - 20
      - Tile row 0 had no guard lines, so a row 0 tile could be written while
        line 0 was fetched, in particular right after scan-out was enabled.
@@ -225,7 +225,7 @@ Second review
        of blanking are row 0's guard, and scan-out starts at the first of
        them.
      - raster, reset_pixel
-     - planned
+     - passes: raster, reset_pixel; the raster run cannot tell a guard that is too short (verification notes)
 
 Changes from the derivations
 ============================
