@@ -85,8 +85,9 @@ First review
      - Each crossing is reset by the OR of both sides' resets, synchronized
        into each side. The side that stays up drops its partial work and sets
        a status bit.
-     - reset_host, reset_core, reset_sdram, reset_pixel, reset_all and
-       reset_all, at the minimum reset length, each with an access in the
+     - reset_host, reset_core, reset_sdram, reset_pixel and reset_all
+       (which also sweeps the reset over a transfer between clocks), at the
+       minimum reset length, each with an access in the
        first cycle after the reset
      - passes: reset runs at seeds 1 and 2
    * - 7
