@@ -97,7 +97,8 @@ First review
      - In test mode each domain reset is ``rst_n``, through a mux after the
        synchronizer and the soft reset.
      - scan shift simulation through each chain
-     - open: scan shift check on the stitched netlist
+     - passes: scan shift check, four chains of 3,302 to 3,303 flops on the
+       placed netlist of r03
    * - 8
      - A reset of the SDRAM domain during a page write left the part writing
        the open row through the whole initialization wait.
