@@ -59,6 +59,7 @@ equivalence: $(EQ_NETLIST)
 		--three-state --all-boxes --build-library work \
 		-o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/reference.findings \
 		tools/eqcheck/sg13g2_IOPadInOut30mA.v $(RTL_FILES) 2> $(EQ_DIR)/reference.log
+	python3 tools/eqcheck/inline_pads.py --inputs-only $(EQ_DIR)/in/reference.v $(EQ_DIR)/in/reference.v
 	python3 tools/eqcheck/inline_pads.py $(EQ_NETLIST) $(EQ_DIR)/in/hamlet_fbdec.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@LIBERTY@|$(EQ_LIBERTY)|' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_WALL_S)|' \
