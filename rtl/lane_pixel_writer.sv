@@ -97,9 +97,15 @@ module lane_pixel_writer (
   logic        run_leaves_word;
   logic        word_complete;
 
+  // Each slot is written through a constant select. A variable offset here becomes a part-select at a
+  // negative offset in the synthesized netlist, which the simulator reads as offset zero.
   always_comb begin
     merged_word = word_reg;
-    merged_word[16 * write_pixel[1:0] +: 16] = event_color;
+    for (int p = 0; p < 4; p++) begin
+      if (write_pixel[1:0] == 2'(p)) begin
+        merged_word[16 * p +: 16] = event_color;
+      end
+    end
   end
 
   assign run_end = write_pixel + 11'(event_length);

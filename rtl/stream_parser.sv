@@ -466,7 +466,11 @@ module stream_parser
       end else if (state == S_TABLE && byte_reg_valid && !drop_now) begin
         if (table_section == 3'(SECTION_DICTIONARY)) begin
           dictionary_index <= dictionary_index + 2'd1;
-          dictionary_bytes[8*dictionary_index[1:0] +: 8] <= byte_reg;
+          for (int i = 0; i < 3; i++) begin
+            if (dictionary_index == 2'(i)) begin
+              dictionary_bytes[8*i +: 8] <= byte_reg;
+            end
+          end
           if (dictionary_index == 2'd3) begin
             table_write_reg <= 1'b1;
             table_address_reg <= table_address_count;
