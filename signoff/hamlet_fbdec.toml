@@ -79,3 +79,9 @@ output_ns = [0.0, 15.0]
 [[timing.offset]]
 name = ["u_sdram_phy.capture_reg*"]
 reason = "the sdram_dq read capture flops sit on a late clk_sdram leaf of at least 2.5 ns at the slow corner, so that read data crossing the pads within the 10 ns cycle are captured one edge after they are due (specification, pads and board timing)"
+
+# PAD PINS HELD TO THEIR TABLES
+
+[[timing.macro_pin]]
+name = ["u_pad_*.u_cell/pad"]
+reason = "the output pads drive the specification's 10 pF board load, above the 0.7 to 2.6 pF limits that their library states, while their delay tables reach 10 to 30 pF; the pins are held to the tables' range"
