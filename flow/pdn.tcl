@@ -62,6 +62,8 @@ set tech [ord::get_db_tech]
 set core [$block getCoreArea]
 set top_via [$tech findVia TopVia2EWNS]
 set via_pitch [expr {round(1.96 * $dbu)}]
+set via_half_cut [expr {round(0.45 * $dbu)}]
+set via_cut_spacing [expr {round(1.06 * $dbu)}]
 set edge_margin [expr {round(5 * $dbu)}]
 set feed_spacing [expr {round(5 * $dbu)}]
 set feed_min_width [expr {round(10 * $dbu)}]
@@ -90,11 +92,43 @@ proc overlap {a b} {
   return $box
 }
 
+# TopVia2 vias that the grid builder already put on a net, as boxes.
+proc top_vias {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+      if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A cut is left out where it would come closer than the cut spacing to a
+# via of the grid builder, whose cuts lie off this pitch and would short or
+# crowd the new ones. The whole via box counts, which is conservative.
 proc via_array {swire box} {
+  set keep_off [expr {$::via_half_cut + $::via_cut_spacing}]
+  set taken [top_vias [$swire getNet]]
   lassign $box x1 y1 x2 y2
   for {set x [expr {$x1 + $::via_pitch}]} {$x <= $x2 - $::via_pitch} {incr x $::via_pitch} {
     for {set y [expr {$y1 + $::via_pitch}]} {$y <= $y2 - $::via_pitch} {incr y $::via_pitch} {
-      odb::dbSBox_create $swire $::top_via $x $y STRIPE
+      set clear 1
+      foreach via $taken {
+        lassign $via via_x1 via_y1 via_x2 via_y2
+        if {$x + $keep_off > $via_x1 && $x - $keep_off < $via_x2 && $y + $keep_off > $via_y1 && $y - $keep_off < $via_y2} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $::top_via $x $y STRIPE
+      }
     }
   }
 }

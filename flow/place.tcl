@@ -15,6 +15,30 @@ set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# CHANNEL BLOCKAGES
+
+# The west channel beside each tile RAM carries the buses between the lane
+# bands, which cannot cross the RAMs on a vertical layer. Soft blockages keep
+# the placer's logic out of it, so that its tracks are left to those buses.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_ram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+  $blockage setSoft
+}
+
+# Cells that abut the keep-out have their pins in gcells that its routing
+# blockage nearly fills, so the placement blockage reaches a little further.
+set margin [expr {round($keepout_margin * $dbu)}]
+set keepout_x [expr {[$core xMax] - round($keepout_size * $dbu)}]
+set keepout_y [expr {[$core yMax] - round($keepout_size * $dbu)}]
+odb::dbBlockage_create $block [expr {$keepout_x - $margin}] [expr {$keepout_y - $margin}] [$core xMax] [$core yMax]
+
 # GLOBAL PLACEMENT
 
 if {[catch {global_placement -timing_driven -density $place_density} message]} {
@@ -27,9 +51,7 @@ if {[catch {global_placement -timing_driven -density $place_density} message]} {
 # Flops are taken clock root by clock root, each root in a serpentine order
 # over strips of the core from north to south, where the scan inputs enter,
 # and the whole list is cut into equal chains.
-set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set strip [expr {round($scan_strip_height * $dbu)}]
 
 proc net_driver {net} {

@@ -13,9 +13,10 @@ set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 set bottom_signal_layer Metal2
 set top_signal_layer Metal5
-# Metal2 is kept free for pin access, which halves detailed routing on this
-# kit against an even 0.2 on every layer.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps a reserve for pin access. At 0.65 it overflowed in the cell-free
+# channels between the RAMs, which carry the buses across the lane bands on
+# Metal2 and Metal4 only, while Metal2 was 30% used over the die.
+set layer_adjustments {Metal2 0.35 Metal3 0.5 Metal4 0.10 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set setup_margin 0.0

@@ -180,3 +180,4 @@ set sram_strap_offset 5.0
 set signal_layers Metal2-Metal5
 set place_density 0.60
 set max_utilization 60
+set keepout_margin 10.0            ;# cells kept off the keep-out's routing blockage

@@ -50,6 +50,37 @@ otherwise. Area is the standard cell area without macros and pads.
      - not run
      - 65,865 + repair
      - 1.35
+   * - r04 clock tree
+     - c6fc785 RTL, flow of r05
+     - clock tree
+     - 0.24 (disp_clk); fast disp_clk -1.50
+     - 0 slow, -7.47 fast
+     - 0.100
+     - n/a
+     - not run
+     - 77,727
+     - 1.41
+   * - r05 global route
+     - c6fc785 RTL, flow of r05
+     - global route
+     - 0.07 (disp_clk) after repair; fast disp_clk -1.45
+     - not taken
+     - 0.102
+     - 621 before, 0 after
+     - not run
+     - 77,727 + repair
+     - 1.41
+   * - r06 detailed route
+     - as r05
+     - finish and GDS
+     - 0.34 (clk_core); fast disp_clk -1.37
+     - 0 slow, -7.39 fast
+     - 0.092 (fast clk_core)
+     - 0
+     - 0 router markers
+     - 78,089
+     - 1.41
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
-r03_placement_lanes3.rst.
+r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
+r06_detailed_route.rst.
