@@ -131,9 +131,9 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 
 .PHONY: ci
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/6_place.v
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/signoff/early
 	$(MAKE) check-floorplan
 	$(MAKE) four-state

@@ -917,5 +917,22 @@ equivalent to the patched RTL and meets all limits of this specification.
 Sizing
 ======
 
-The first synthesis sets LANES within 3 to 5, nearest 31,500 cells. The cell
-counts of the first synthesis are in the run records.
+The first synthesis sets LANES within 3 to 5, nearest 31,500 cells. At
+LANES = 4 it gave 74,748 cells, of which a lane is 12,365, because every IHP
+flop has a reset pin and no enable, so a register bit costs a flop and a mux
+(run r01). Three lanes, about 62,400 cells, is the count nearest 31,500, so
+LANES is 3, and the decode rate is 28.7 Mpixel/s with the per-lane goal
+unchanged. With the reset fixes that followed, the netlist has 65,825 cells
+(run r03).
+
+The floorplan follows from that count. The standard cells take about 1.12 mm2
+plus 0.19 mm2 for scan, so 52% utilization gives a core of 2,100 um and a
+die of 2,820 um with three lane bands of about 547 um. Routing moved each
+table RAM one halo further east, so the channel between the two RAMs of a
+band is 80 um (run r05).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c6fc785. From there an RTL change needs a reason
+from a report, a review or a failing test, and CI also runs coverage.
