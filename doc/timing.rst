@@ -213,6 +213,12 @@ Exceptions
        follows the ``clk_pixel`` edge that launched it. Hold then falls on
        the edge before, and the half-period checks between opposite edges
        keep their defaults.
+   * - ``set_max_delay 50`` and ``set_false_path -hold`` to every scan data
+       input (``SCD``)
+     - func
+     - ``scan_en`` is held at 0, so no scan flop passes its scan data input,
+       but the timer still checks it. The chain links are bounded by the scan
+       period and timed for real in ``shift``.
    * - ``set_min_delay 2.9`` and ``set_max_delay 8.0`` across the display
        delay line
      - func
@@ -224,9 +230,19 @@ leaf of the ``clk_sdram`` tree. This is not an SDC exception, and the sign-off
 configuration lists those registers as a timing offset.
 
 The display multicycle paths are inside one clock family, so they need a check
-of their own. The testbench's panel receiver is to sample ``disp_data`` at both
-edges of ``disp_clk`` through the delay cell's model and compare every pixel
-with the reference model. That coverage has not been checked yet.
+of their own. The testbench's panel receiver samples ``disp_data`` at both
+edges of ``disp_clk``, 4.6 ns after each edge as the delay line places it, and
+compares every pixel of every checked line with the reference model (runs
+workload, raster and reset_pixel). The relaxation of the scan data inputs in
+``func`` rests on the case analysis of ``scan_en``: the scan flop's setup arc
+from ``SCD`` is conditional on ``SCE`` in the library, and ``SCE`` is
+``scan_en`` through its pad and buffer tree.
+
+After routing, the display outputs miss setup by 1.37 ns at the fast corner
+(run r06) while hold at the slow corner keeps 0.097 ns. The data flops are
+clocked through the ``clk_pixel`` tree and the delay line starts ahead of it,
+so the window moves between corners and no stage count of one delay cell
+fits. This stays open.
 
 SDRAM read capture
 ==================
