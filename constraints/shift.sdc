@@ -24,5 +24,28 @@ source constraints/board.tcl
 set shift_inputs [get_ports {host_data[*] host_valid scan_en ring_in sdram_dq[*] clk_sdram clk_pixel clk_host clk_ring}]
 set_input_delay -clock clk_scan -max 15.000 $shift_inputs
 set_input_delay -clock clk_scan -min 0.000 $shift_inputs
-set_output_delay -clock clk_scan -max 15.000 [all_outputs]
-set_output_delay -clock clk_scan -min 0.000 [all_outputs]
+# The forwarded clocks are not observed in shift.
+set shift_outputs [get_ports {host_ready ring_out sdram_ras_n sdram_cas_n sdram_we_n sdram_ba[*] sdram_a[*] sdram_dqm[*] sdram_dq[*] disp_de disp_hsync disp_vsync disp_data[*]}]
+set_output_delay -clock clk_scan -max 15.000 $shift_outputs
+set_output_delay -clock clk_scan -min 0.000 $shift_outputs
+
+# RESET IN SHIFT
+
+# The tester holds rst_n inactive while it shifts, and in test mode rst_n reaches every flop's reset directly.
+# Its assertion has the scan period to arrive, not the core period that bounds it in func.
+set_max_delay 50.000 -ignore_clock_latency -from [get_ports rst_n]
+
+# FUNCTIONAL DATA INPUTS
+
+# With scan_en held high no scan flop passes its functional data input (case analysis above), but the timer still
+# checks it, as it checks the scan data input in func. Those paths carry nothing in shift, so they keep the scan
+# period as their bound and no hold check.
+set shift_data_pins {}
+foreach flop [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] {
+    lappend shift_data_pins [get_full_name $flop]/D
+}
+if {[llength $shift_data_pins] > 0} {
+    set shift_data_pins [get_pins $shift_data_pins]
+    set_max_delay 50.000 -ignore_clock_latency -to $shift_data_pins
+    set_false_path -hold -to $shift_data_pins
+}
