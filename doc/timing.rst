@@ -219,6 +219,15 @@ Exceptions
      - ``scan_en`` is held at 0, so no scan flop passes its scan data input,
        but the timer still checks it. The chain links are bounded by the scan
        period and timed for real in ``shift``.
+   * - ``set_max_delay 50`` and ``set_false_path -hold`` to every functional
+       data input (``D``) of a scan flop
+     - shift
+     - ``scan_en`` is held at 1, so no scan flop passes its data input. The
+       paths carry nothing in shift and keep the scan period as their bound.
+   * - ``set_max_delay 50`` from ``rst_n``, in place of the core period
+     - shift
+     - in test mode ``rst_n`` reaches every flop's reset directly, and the
+       tester holds it inactive while it shifts
    * - ``set_min_delay 2.9`` and ``set_max_delay 8.0`` across the display
        delay line
      - func
