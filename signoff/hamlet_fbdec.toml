@@ -119,3 +119,9 @@ reason = "configuration registers may be written only while scan-out is disabled
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch joins two parts of a scan chain on different clock roots, so that the chain shifts without a hold race"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["disp_data[0]", "disp_data[1]", "disp_data[2]", "disp_data[3]"]
+stage = "layout"
+reason = "the layout swaps every flop but the synchronizers' first stages for a scan flop after the floorplan, stitches four chains with lockup latches after global placement, and puts a scan-out mux in front of disp_data[3:0]; in functional mode test_mode and scan_en are held low"
