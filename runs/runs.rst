@@ -80,7 +80,17 @@ otherwise. Area is the standard cell area without macros and pads.
      - 0 router markers
      - 78,089
      - 1.41
+   * - r07 first whole sign-off run
+     - layout of 898ac5f
+     - sign-off
+     - -1.15 (fast display outputs); shift hold -6.10
+     - see record
+     - -6.10 in shift, func met
+     - 0
+     - not finished
+     - 78,089
+     - 1.41
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
-r06_detailed_route.rst.
+r06_detailed_route.rst, r07_first_signoff.rst.
