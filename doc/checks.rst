@@ -41,7 +41,7 @@ netlist or the result line is missing.
        controller's ``init_state`` removed: ``MISS after reset:
        sdram_ras_n is x at 2801.000 ns, must be 1``, and the same for
        ``sdram_cas_n``, ``sdram_we_n`` and ``sdram_dqm``, exit 1.
-   * - Scan shift (``scripts/scan_shift_check.sh``, bench and helpers in
+   * - Scan shift (``scripts/scan_shift_check.sh``, bench and scripts in
        ``tests/scan_shift``)
      - ``trace_chains.py`` follows each chain from the ``host_data[c]``
        input pad through the SCD pins (buffers, inverters and lockup

@@ -3,8 +3,7 @@ r03: placement at LANES = 3
 ==================================
 
 The netlist at LANES = 3 (65,865 cells, 13,314 registers, commit 479e98e) was
-placed with the
-same scripts. The core is 2,100 x 2,102 um and the die 2,820 um at 52%
+placed with the same scripts. The core is 2,100 x 2,102 um and the die 2,820 um at 52%
 starting utilization; the plan's 2,610 um assumed half the cell area.
 
 Worst slack by clock after placement (ideal clocks)::
