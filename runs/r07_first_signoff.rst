@@ -52,9 +52,11 @@ Also passing: ir (static drop within 3% on VDD and VSS, fed at their pads)
 and, in a rerun of equiv and rtl after scan was declared as inserted by the
 layout, equiv (6 of 6 items) and rtl (6 of 6). The first run's equiv had
 compared the scan-stitched netlist in scan mode and found 13,194 registers
-differing. DRC and LVS had not finished when this record was written: two of
-the extra DRC rule sets had ended with no error, the others and LVS were still
-running.
+differing. DRC and LVS had not finished when this record was written. Two of
+the extra DRC rule sets had ended with no error, and the density deck marked
+49 windows of Metal2 to Metal5 (``M5Fil.h`` 16, ``M2Fil.h`` 12, ``M4Fil.h``
+11, ``M3Fil.h`` 10) and one ``M2.j`` window, which the kit's metal fill left
+outside the rule. The other rule sets and LVS were still running.
 
 Every item still failing stands in signoff/pending with its figure.
 
