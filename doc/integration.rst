@@ -25,7 +25,7 @@ committed.
      - ``make gds``
      - build/layout/final.gds
    * - routed netlist (fill cells left out)
-     - ``make route``
+     - ``make gds``
      - build/layout/final.v
    * - LEF abstract, Liberty for slow, typical and fast, SPEF, netlist and
        SDC as written by the layout
@@ -35,6 +35,7 @@ committed.
      - ``make synth``
      - build/synth/hamlet_fbdec.v
 
+The views stage has run only on a trial placement, not yet on this layout.
 The Liberty views are written one corner to a session, from an SDC without
 the driving cells of the slow library, so the fast view keeps the fast
 clock-to-output delays. The kit's extraction rules have one nominal model, so
