@@ -35,8 +35,8 @@ committed.
      - ``make synth``
      - build/synth/hamlet_fbdec.v
 
-The views stage has run only on a trial placement, not yet on this layout.
-The Liberty views are written one corner to a session, from an SDC without
+The views of the layout of run r06 were built by ``make views``. The Liberty
+views are written one corner to a session, from an SDC without
 the driving cells of the slow library, so the fast view keeps the fast
 clock-to-output delays. The kit's extraction rules have one nominal model, so
 the three SPEF files hold the same parasitics; sign-off scales them by 1.12
