@@ -56,7 +56,10 @@ differing. DRC and LVS had not finished when this record was written. Two of
 the extra DRC rule sets had ended with no error, and the density deck marked
 49 windows of Metal2 to Metal5 (``M5Fil.h`` 16, ``M2Fil.h`` 12, ``M4Fil.h``
 11, ``M3Fil.h`` 10) and one ``M2.j`` window, which the kit's metal fill left
-outside the rule. LVS then passed all 26 items; the other DRC rule sets were still running.
+outside the rule. LVS then passed all 26 items. Of the DRC rule sets, front end, wells and four
+extra sets ended clean, one extra set marked 3 ``Slt.c.TM2`` and 1
+``Slt.c.TM1`` places (wide power metal of the ring and the TopMetal2 straps
+needs slots), and the back-end set and one extra set were still running.
 
 Every item still failing stands in signoff/pending with its figure.
 
