@@ -45,8 +45,8 @@ synth-units: tools/synth.tcl constraints/func.sdc constraints/board.tcl $(RTL_FI
 # links and inputs in its own folder, so it runs in the real folder with its inputs one level below.
 EQ_DIR ?= build/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_THREADS ?= 2
-EQ_WALL_S ?= 3600
+EQ_THREADS ?= 4
+EQ_WALL_S ?= 1200
 empty :=
 comma := ,
 EQ_LIBERTY = $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBERTY)))
@@ -65,6 +65,23 @@ equivalence: $(EQ_NETLIST)
 	sed -e 's|@LIBERTY@|$(EQ_LIBERTY)|' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_WALL_S)|' \
 		tools/eqcheck/hamlet_fbdec.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+
+# The layout netlist is proved equal to the synthesized netlist, which the rule above proves equal to the RTL.
+# The two share register names, so the proof needs no guides, and the scan lockup latches, which only feed scan
+# inputs, are left unread under scan_en = 0.
+EQ_LAYOUT_DIR ?= build/eqcheck_layout
+EQ_LAYOUT_NETLIST ?= $(LAYOUT_DIR)/6_place.v
+EQ_LAYOUT_WALL_S ?= 900
+
+.PHONY: equivalence-layout
+equivalence-layout: $(SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
+	rm -rf $(EQ_LAYOUT_DIR)/in
+	mkdir -p $(EQ_LAYOUT_DIR)/in
+	python3 tools/eqcheck/inline_pads.py $(SYNTH_NETLIST) $(EQ_LAYOUT_DIR)/in/synthesized.v
+	python3 tools/eqcheck/inline_pads.py $(EQ_LAYOUT_NETLIST) $(EQ_LAYOUT_DIR)/in/layout.v
+	sed -e 's|@LIBERTY@|$(EQ_LIBERTY)|' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_LAYOUT_WALL_S)|' \
+		tools/eqcheck/layout.yaml > $(EQ_LAYOUT_DIR)/job.yaml
+	cd $$(realpath $(EQ_LAYOUT_DIR)) && $(EQCHECK) --config job.yaml
 
 # SIMULATION
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Copy a netlist with one functional gate changed, for a run of the equivalence check that must fail.
 
-The first sg13g2_xor2_1 becomes sg13g2_xnor2_1, which has the same pins and gives the complement, so the copy
-differs wherever that gate is seen. Another instance can be named as the third argument.
+The first sg13g2_xor2_1 becomes sg13g2_xnor2_1, which gives the complement on its output pin Y (X on the XOR),
+so the copy differs wherever that gate is seen. Another instance can be named as the third argument.
 """
 import re
 import sys
@@ -16,7 +16,12 @@ match = gate.search(text)
 if match is None:
     sys.exit("break_gate: no sg13g2_xor2_1 to change")
 indent, space, name, rest = match.groups()
-text = text[:match.start()] + f"{indent}sg13g2_xnor2_1{space}{name}{rest}" + text[match.end():]
+end = text.index(");", match.end())
+body = text[match.end():end]
+if body.count(".X(") != 1:
+    sys.exit(f"break_gate: {name} has no single output pin X")
+body = body.replace(".X(", ".Y(")
+text = text[:match.start()] + f"{indent}sg13g2_xnor2_1{space}{name}{rest}" + body + text[end:]
 
 open(target, "w").write(text)
 print(f"break_gate: {name} changed from sg13g2_xor2_1 to sg13g2_xnor2_1")
