@@ -133,7 +133,8 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place
-	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/6_place.v
+	$(MAKE) equivalence
+	$(MAKE) equivalence-layout EQ_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/signoff/early
 	$(MAKE) check-floorplan
 	$(MAKE) four-state
