@@ -132,7 +132,8 @@ First review
      - Aim at 4.6 ns typical, between 2.9 ns fast and 8.0 ns slow, bounded by
        minimum and maximum delay constraints.
      - sign-off timing of the display outputs on both edges at slow and fast
-     - open: sign-off timing not run
+     - open: the falling ``disp_clk`` edge misses by a few tenths of a
+       nanosecond at the fast or slow corner (runs r07, r08; see row 21)
    * - 12
      - A 2,480 um die overlapped the IO cells by 30 um once the kit's 70 um
        bond pads and seal ring offset were counted.
@@ -247,3 +248,35 @@ They have not been reviewed yet.
 * A host reset that cuts an accepted tile completes its payload with zero
   bytes, so the lane holding it does not wait forever. Covered by
   reset_host.
+
+Findings from sign-off
+======================
+
+The first whole sign-off run showed one more fault of the plan's output
+structure. Its fix changes the DDR output stage, and it has not been
+reviewed by anyone outside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 21
+     - The display registers were loaded on the rising edge, the same edge
+       at which their DDR mux switched to them, so a port changed twice, the
+       second time a clock tree and clock-to-output later. Scan output gates
+       behind the muxes delayed bits 3:0 by about 1 ns more. Setup at
+       ``disp_clk`` missed by 1.15 ns at the fast corner (run r07).
+     - medium
+     - Each half is loaded on the edge that turns its mux input away, the
+       scan outputs enter ahead of the DDR muxes, and the chain has 13 cells.
+     - sign-off timing of the display outputs; workload, raster and
+       reset_pixel for the pixel order
+     - open: the pad's faster falling edge and the chain's spread leave a
+       miss of a few tenths of a nanosecond (run r08); the testbench runs
+       pass

@@ -811,28 +811,27 @@ hold delay cells against the 0.8 ns hold at the part.
 Display delay chain
 -------------------
 
-The display data change at both edges of ``clk_pixel`` and leave through the
-same DDR mux structure and pad type as ``disp_clk``. ``disp_clk`` passes a
-fixed delay chain so that its edges fall inside the data eye with the 1.5 ns
-setup and hold the panel needs.
+Each display output is a mux cell on ``clk_pixel`` that shows its high-half
+register while ``clk_pixel`` is high and its low-half register while it is
+low. The high half is loaded at the falling edge and the low half at the
+rising edge, so a register never changes while it is shown and the outputs
+switch only with the mux select. In test mode both halves of
+``disp_data[3:0]`` carry the scan chain ends, so the scan outputs pass the
+same muxes. ``disp_clk`` leaves through the same mux cell and pad type after a
+fixed chain of 13 delay cells, which puts each of its edges into the half that
+the ``clk_pixel`` edge of the same name opens.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Bound
-     - Chain delay
-   * - Setup at the fast corner
-     - at least 2.9 ns
-   * - Hold at the slow corner, where the ``clk_pixel`` pad shortens the low
-       phase to 10.5 ns
-     - at most 8.0 ns
-   * - Aim, typical (fast and slow at the kit's delay-gate ratios)
-     - 4.6 ns (about 3.3 fast, 7.1 slow)
-
-The chain is bounded by a minimum and a maximum delay constraint. The aim
-leaves 0.4 ns at the fast bound and 0.9 ns at the slow bound.
-
+The window is checked at the ports at every corner: setup from the mux selects
+to the ``disp_clk`` edge of the same name, and hold to the edge before it,
+which samples the other half. Three things share the 11.1 ns half period
+besides the panel's 1.5 ns setup and hold and the 0.667 ns setup uncertainty:
+the spread of the chain between the fast and slow corners (3.3 ns and 8.2 ns
+for 13 cells), the output pad's faster falling edge against its rising edge
+(about 1.3 ns at the fast corner into 10 pF) and the 5% derates. The sum comes
+to slightly more than the half period, so the falling ``disp_clk`` edge keeps
+a miss of a few tenths of a nanosecond at either the fast corner (setup) or
+the slow corner (hold), whatever the number of cells. Run r08 gives the
+figures.
 
 Power grid
 ==========
@@ -936,3 +935,18 @@ RTL freeze
 
 The RTL is frozen at commit c6fc785. From there an RTL change needs a reason
 from a report, a review or a failing test, and CI also runs coverage.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Display output registers loaded on the edge before the half in which
+       they are shown, scan outputs moved ahead of the DDR muxes, a 13-cell
+       ``disp_clk`` chain
+     - sign-off timing of run r07: ``disp_data`` missed setup at ``disp_clk``
+       by 1.15 ns at the fast corner, because the registers changed through
+       the clock tree after the mux had switched to them, and the scan output
+       gates behind the DDR muxes delayed bits 3:0 by about 1 ns more

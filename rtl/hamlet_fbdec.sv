@@ -673,8 +673,20 @@ module hamlet_fbdec
     .sdram_dq_in     (sdram_dq_in)
   );
 
+  // SCAN PORTS
+  // The chains are stitched after placement. Until then each chain end is a tie cell,
+  // which the layout replaces by the last flop of its chain, and the scan inputs on
+  // host_data[3:0] and scan_en are read by nothing.
+  logic [3:0] scan_out_core;
+
+  for (genvar i = 0; i < 4; i++) begin : g_scan_out_tie
+    (* keep, dont_touch = "true" *)
+    sg13g2_tielo u_cell (
+      .L_LO (scan_out_core[i])
+    );
+  end
+
   // SCAN-OUT
-  logic [11:0] panel_data;
   logic        status_late_line;
   logic        status_pixel_dropped;
   logic        status_scanout_sdram_dropped;
@@ -685,6 +697,7 @@ module hamlet_fbdec
     .clk_pixel           (clk_pixel_root),
     .rst_pixel_n         (rst_pixel_n),
     .test_mode           (test_mode_in),
+    .scan_out            (scan_out_core),
     .scanout_enable      (scanout_enable),
     .fb_row              (fb_row),
     .guard               (guard),
@@ -710,20 +723,11 @@ module hamlet_fbdec
     .disp_de             (disp_de_out),
     .disp_hsync          (disp_hsync_out),
     .disp_vsync          (disp_vsync_out),
-    .disp_data           (panel_data),
+    .disp_data           (disp_data_out),
     .late_line           (status_late_line),
     .pixel_dropped       (status_pixel_dropped),
     .sdram_dropped       (status_scanout_sdram_dropped)
   );
-
-  // SCAN PORTS
-  // The chains are stitched after placement. Until then scan_out_core is tied low
-  // and the scan inputs on host_data[3:0] and scan_en are read by nothing.
-  logic [3:0] scan_out_core;
-
-  assign scan_out_core = 4'b0000;
-  assign disp_data_out[11:4] = panel_data[11:4];
-  assign disp_data_out[3:0] = test_mode_in ? scan_out_core : panel_data[3:0];
 
   // REGISTER RING
   reg_ring u_ring (

@@ -5,6 +5,7 @@ module scanout (
   input  logic        clk_pixel,
   input  logic        rst_pixel_n,
   input  logic        test_mode,
+  input  logic [3:0]  scan_out,
 
   // CONFIGURATION, STATIC
   input  logic        scanout_enable,
@@ -127,6 +128,8 @@ module scanout (
   scanout_display u_display (
     .clk_pixel      (clk_pixel),
     .rst_pixel_n    (rst_pixel_n),
+    .test_mode      (test_mode),
+    .scan_out       (scan_out),
     .crossing_rst_n (display_crossing_rst_n),
     .scanout_enable (scanout_enable),
     .h_active       (h_active),

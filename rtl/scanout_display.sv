@@ -1,9 +1,11 @@
 // Display timing, line buffer read and 12-bit DDR panel output, pixel clock.
 module scanout_display #(
-  parameter int CLOCK_DELAY_STAGES = 12
+  parameter int CLOCK_DELAY_STAGES = 13
 ) (
   input  logic             clk_pixel,
   input  logic             rst_pixel_n,
+  input  logic             test_mode,
+  input  logic [3:0]       scan_out,        // chain ends, shown on disp_data[3:0] in test mode
   input  logic             crossing_rst_n,   // scan-out crossing reset, pixel side
 
   // CONFIGURATION, STATIC
@@ -264,27 +266,45 @@ module scanout_display #(
   assign blue = {pixel[4:0], pixel[4:2]};
 
   // DDR OUTPUT REGISTERS
-  logic [11:0] rising_half_reg;
-  logic [11:0] falling_half_reg;
-  logic        de_reg;
-  logic        hsync_reg;
-  logic        vsync_reg;
+  // Each half pixel is loaded on the edge before the half in which its mux shows it: the high half on the falling
+  // edge, the low half on the rising edge. A register then never changes while it is shown, so the outputs switch
+  // only with the mux select, which is clk_pixel, and the panel window no longer depends on the clock tree.
+  logic [11:0] high_half_reg;
+  logic [11:0] low_half_reg;
+  logic        high_de_reg;
+  logic        low_de_reg;
+  logic        high_hsync_reg;
+  logic        low_hsync_reg;
+  logic        high_vsync_reg;
+  logic        low_vsync_reg;
   logic        clock_on_reg;
+
+  always_ff @(negedge clk_pixel or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      high_half_reg <= '0;
+      high_de_reg <= 1'b0;
+      high_hsync_reg <= 1'b0;
+      high_vsync_reg <= 1'b0;
+    end else begin
+      high_half_reg <= {red, green[7:4]};
+      high_de_reg <= active_d_reg;
+      high_hsync_reg <= hsync_d_reg;
+      high_vsync_reg <= vsync_d_reg;
+    end
+  end
 
   always_ff @(posedge clk_pixel or negedge rst_pixel_n) begin
     if (!rst_pixel_n) begin
-      rising_half_reg <= '0;
-      falling_half_reg <= '0;
-      de_reg <= 1'b0;
-      hsync_reg <= 1'b0;
-      vsync_reg <= 1'b0;
+      low_half_reg <= '0;
+      low_de_reg <= 1'b0;
+      low_hsync_reg <= 1'b0;
+      low_vsync_reg <= 1'b0;
       clock_on_reg <= 1'b0;
     end else begin
-      rising_half_reg <= {red, green[7:4]};
-      falling_half_reg <= {green[3:0], blue};
-      de_reg <= active_d_reg;
-      hsync_reg <= hsync_d_reg;
-      vsync_reg <= vsync_d_reg;
+      low_half_reg <= {green[3:0], blue};
+      low_de_reg <= active_d_reg;
+      low_hsync_reg <= hsync_d_reg;
+      low_vsync_reg <= vsync_d_reg;
       clock_on_reg <= 1'b1;
     end
   end
@@ -293,11 +313,21 @@ module scanout_display #(
   // Data, strobes and the forwarded clock pass the same mux cell, so they leave with
   // matched delays. The data muxes switch on clk_pixel, the clock mux on clk_pixel
   // after the delay line, which centres both panel edges in the data.
+  // In test mode both halves of disp_data[3:0] carry the scan chain ends, so the
+  // scan outputs pass the same DDR muxes and the display ports stay matched.
+  logic [11:0] low_half;
+  logic [11:0] high_half;
+
+  assign low_half[11:4] = low_half_reg[11:4];
+  assign high_half[11:4] = high_half_reg[11:4];
+  assign low_half[3:0] = test_mode ? scan_out : low_half_reg[3:0];
+  assign high_half[3:0] = test_mode ? scan_out : high_half_reg[3:0];
+
   for (genvar i = 0; i < 12; i++) begin : g_data_mux
     (* keep, dont_touch = "true" *)
     sg13g2_mux2_2 u_cell (
-      .A0 (falling_half_reg[i]),
-      .A1 (rising_half_reg[i]),
+      .A0 (low_half[i]),
+      .A1 (high_half[i]),
       .S  (clk_pixel),
       .X  (disp_data[i])
     );
@@ -305,24 +335,24 @@ module scanout_display #(
 
   (* keep, dont_touch = "true" *)
   sg13g2_mux2_2 u_de_mux (
-    .A0 (de_reg),
-    .A1 (de_reg),
+    .A0 (low_de_reg),
+    .A1 (high_de_reg),
     .S  (clk_pixel),
     .X  (disp_de)
   );
 
   (* keep, dont_touch = "true" *)
   sg13g2_mux2_2 u_hsync_mux (
-    .A0 (hsync_reg),
-    .A1 (hsync_reg),
+    .A0 (low_hsync_reg),
+    .A1 (high_hsync_reg),
     .S  (clk_pixel),
     .X  (disp_hsync)
   );
 
   (* keep, dont_touch = "true" *)
   sg13g2_mux2_2 u_vsync_mux (
-    .A0 (vsync_reg),
-    .A1 (vsync_reg),
+    .A0 (low_vsync_reg),
+    .A1 (high_vsync_reg),
     .S  (clk_pixel),
     .X  (disp_vsync)
   );
