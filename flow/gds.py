@@ -183,6 +183,54 @@ gatpoly_area = db.Region(top.begin_shapes_rec(layout.layer(*gatpoly_filler))).ar
 print(f"GDS: Activ fill {activ_area / 1e6:.3f} mm2, GatPoly fill {gatpoly_area / 1e6:.3f} mm2,"
       f" in {fill_area.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free of cells")
 
+# CORE METAL FILL
+
+# Inside the pad ring the kit's fill leaves Metal2 to Metal5 under their 25%
+# window density (MxFil.h), because its squares of 1 and 4 um rarely fit
+# between the routes. The free space there, kept 0.5 um from all metal, is
+# filled in square pieces on a grid, and slivers and small pieces are
+# dropped. Metal2 has the least free space and takes the densest grid. The
+# upper layers are sparser, since Metal4 and Metal5 with a dense grid went
+# past the 60% global maximum (Mx.k).
+metal_fill_layers = [      # layer, name, piece and gap in um, the piece under the 5 um of MxFil.a2
+    (10, "Metal2", 4.0, 0.5),
+    (30, "Metal3", 3.0, 1.0),
+    (50, "Metal4", 2.5, 1.5),
+    (67, "Metal5", 2.0, 2.0),
+]
+metal_fill_space = 0.5             # above the 0.42 of MxFil.c
+metal_fill_min_width = 0.4
+metal_fill_min_area = 0.5
+core_border = 330.0                # seal ring space, bond pad, pad cell and a gap
+core = db.Region(top.bbox().enlarged(-int(core_border / layout.dbu), -int(core_border / layout.dbu)))
+bond_pads = db.Region(top.begin_shapes_rec(layout.layer(41, 0))).sized(int(5.0 / layout.dbu))
+devices = db.Region(top.begin_shapes_rec(layout.layer(26, 0))).sized(int(1.0 / layout.dbu))
+space = int(round(metal_fill_space / layout.dbu))
+half_width = int(round(metal_fill_min_width / 2 / layout.dbu))
+min_area = int(metal_fill_min_area / layout.dbu ** 2)
+for number, name, piece_um, gap_um in metal_fill_layers:
+    piece = int(round(piece_um / layout.dbu))
+    pitch = piece + int(round(gap_um / layout.dbu))
+    taken = db.Region()
+    for datatype in (0, 2, 22, 23, 24):
+        taken += db.Region(top.begin_shapes_rec(layout.layer(number, datatype)))
+    free = (inner & core) - taken.sized(space, space, 2) - bond_pads - devices
+    shapes = top.shapes(layout.layer(number, 22))
+    bounds = free.bbox()
+    for x in range(bounds.left, bounds.right, tile):
+        for y in range(bounds.bottom, bounds.top, tile):
+            part = free & db.Region(db.Box(x, y, x + tile, y + tile))
+            if part.is_empty():
+                continue
+            pieces = db.Region()
+            for left in range(x // pitch * pitch, x + tile, pitch):
+                for bottom in range(y // pitch * pitch, y + tile, pitch):
+                    pieces.insert(db.Box(left, bottom, left + piece, bottom + piece))
+            pieces = (part & pieces).sized(-half_width, -half_width, 2).sized(half_width, half_width, 2) & part
+            shapes.insert(pieces.with_area(min_area, None, False))
+    filled = db.Region(top.begin_shapes_rec(layout.layer(number, 22))).area() * layout.dbu ** 2
+    print(f"GDS: {name} fill {filled / 1e6:.3f} mm2")
+
 options = db.SaveLayoutOptions()
 options.write_context_info = False
 layout.write(str(gds_file), options)

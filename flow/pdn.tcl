@@ -67,6 +67,7 @@ set via_cut_spacing [expr {round(1.06 * $dbu)}]
 set edge_margin [expr {round(5 * $dbu)}]
 set feed_spacing [expr {round(5 * $dbu)}]
 set feed_min_width [expr {round(10 * $dbu)}]
+set feed_max_width [expr {round(28 * $dbu)}]
 
 proc pin_boxes {inst pin layer} {
   set boxes {}
@@ -224,6 +225,13 @@ foreach inst [$block getInsts] {
   if {[lindex $across 1] - [lindex $across 0] < $feed_min_width} {
     error "No room to join [$inst getName] to the ring"
   }
+
+  # The feed stays under the 30 um above which the top metals need slits
+  # (Slt.c), centred in its gap.
+  if {[lindex $across 1] - [lindex $across 0] > $feed_max_width} {
+    set middle [expr {([lindex $across 0] + [lindex $across 1]) / 20 * 10}]
+    set across [list [expr {$middle - $feed_max_width / 2}] [expr {$middle + $feed_max_width / 2}]]
+  }
   if {$vertical} {
     lassign $across x1 x2
     lassign $along y1 y2
@@ -240,7 +248,7 @@ foreach inst [$block getInsts] {
   if {$feed_layer ne $rail_layer} {
     via_array $swire [overlap $feed $rail]
   }
-  puts "Pad feed: [$inst getName] joined on $feed_layer at the $side side"
+  puts "Pad feed: [$inst getName] joined on $feed_layer at the $side side, [expr {([lindex $across 1] - [lindex $across 0]) / $dbu}] um wide"
 }
 
 check_power_grid -net VDD

@@ -4,6 +4,7 @@ set design hamlet_fbdec
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/hamlet_fbdec.v"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set shift_sdc_file constraints/shift.sdc
 set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 # LIBRARIES
@@ -57,7 +58,12 @@ set io_filler_masters {
   sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 set bondpad_master bondpad_70x70
-set bondpad_offset {5.0 -70.0}
+# The bond pad stands off the pad cell, and a bridge on Metal3 to TopMetal2
+# joins them, because the pad cell's own metal at that edge is 3 um deep and
+# the kit asks for 7 um of metal leaving a pad opening (Pad.fR).
+set bond_pad_gap 10.0
+set bondpad_offset [list 5.0 [expr {-$bond_pad_size - $bond_pad_gap}]]
+set bond_bridge_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 # West and east sides run south to north, south and north sides west to
 # east. A bus range is placed in the order written.
 set pad_order(west) {
@@ -151,7 +157,7 @@ set scan_flop_map {
 set scan_exclude_patterns {*sync_stage1_reg*}
 set scan_chain_count 4
 set scan_in_pads {u_pad_host_data_0 u_pad_host_data_1 u_pad_host_data_2 u_pad_host_data_3}
-set scan_out_nets {scan_out_core[0] scan_out_core[1] scan_out_core[2] scan_out_core[3]}
+set scan_out_ties {g_scan_out_tie[0].u_cell g_scan_out_tie[1].u_cell g_scan_out_tie[2].u_cell g_scan_out_tie[3].u_cell}
 set scan_out_pads {u_pad_disp_data_0 u_pad_disp_data_1 u_pad_disp_data_2 u_pad_disp_data_3}
 set scan_enable_pad u_pad_scan_en
 set test_mode_pad u_pad_test_mode
