@@ -418,7 +418,10 @@ global_connect
 
 # CONSTRAINTS WITH THE TREE
 
+# The functional constraints get a mode of their own, so that the shift
+# constraints below can be read beside them.
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_file
 estimate_parasitics -placement
 
@@ -430,6 +433,18 @@ report_worst_slack -min -digits 3
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT MODE HOLD
+
+# Chain links and the chain heads from host_data are timed only in shift,
+# where clk_scan drives every tree, so hold is repaired under the shift
+# constraints as well.
+read_sdc -mode shift $shift_sdc_file
+define_scene slow_shift -mode shift -liberty $slow_libs
+define_scene fast_shift -mode shift -liberty $fast_libs
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+set_scene slow
 
 # SDRAM DATA PADS
 

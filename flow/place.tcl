@@ -149,37 +149,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   # SCAN OUTPUT
 
-  # The RTL ties each scan output low ahead of the test mux of a display
-  # pad. Where synthesis kept the tied net, a buffer from the end of the
-  # chain drives it. Where it folded the mux into the panel logic, a test mux
-  # on test_mode is put back ahead of the pad.
-  set scan_out [$block findNet [lindex $scan_out_nets $chain]]
-  if {$scan_out eq "NULL"} {
-    set scan_out [$block findNet [string map {[ \\[ ] \\]} [lindex $scan_out_nets $chain]]]
+  # The RTL gives each scan output a tie cell ahead of the display's test
+  # muxes, and a buffer from the end of the chain takes its place.
+  set tie [$block findInst [lindex $scan_out_ties $chain]]
+  if {$tie eq "NULL" || [[$tie findITerm L_LO] getNet] eq "NULL"} {
+    error "Scan output tie [lindex $scan_out_ties $chain] not found"
   }
-  if {$scan_out ne "NULL"} {
-    set tie [net_driver $scan_out]
-    if {$tie ne ""} {
-      $tie disconnect
-      if {[[[$tie getInst] getMaster] getName] eq "sg13g2_tielo"} {
-        odb::dbInst_destroy [$tie getInst]
-      }
-    }
-    set scan_end [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_out_buffer_$chain]
-    [$scan_end findITerm A] connect $previous
-    [$scan_end findITerm X] connect $scan_out
-  } else {
-    set pad_pin [[$block findInst [dict get $pads [lindex $scan_out_pads $chain]]] findITerm c2p]
-    set functional [$pad_pin getNet]
-    set scan_out [odb::dbNet_create $block scan_out_core_$chain]
-    set scan_end [odb::dbInst_create $block [$db findMaster sg13g2_mux2_2] scan_out_mux_$chain]
-    $pad_pin disconnect
-    $pad_pin connect $scan_out
-    [$scan_end findITerm A0] connect $functional
-    [$scan_end findITerm A1] connect $previous
-    [$scan_end findITerm S] connect $test_mode
-    [$scan_end findITerm X] connect $scan_out
-  }
+  set scan_out [[$tie findITerm L_LO] getNet]
+  odb::dbInst_destroy $tie
+  set scan_end [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+  [$scan_end findITerm A] connect $previous
+  [$scan_end findITerm X] connect $scan_out
   $scan_end setLocation {*}[$previous_flop getLocation]
   $scan_end setPlacementStatus PLACED
   puts "Scan chain $chain: [llength $members] flops from [lindex $scan_in_pads $chain] to [$scan_out getName]"

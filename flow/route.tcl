@@ -36,6 +36,7 @@ foreach lib $fast_libs {
 }
 read_db $layout_dir/7_cts.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_file
 set_extraction_rules_file $rc_rules
 set_dont_use $dont_use_cells
@@ -69,6 +70,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift hold, repaired at the clock tree, is kept under repair here too.
+read_sdc -mode shift $shift_sdc_file
+define_scene slow_shift -mode shift -liberty $slow_libs
+define_scene fast_shift -mode shift -liberty $fast_libs
+repair_timing -hold -hold_margin $hold_margin
+set_scene slow
 detailed_placement
 global_route -end_incremental
 

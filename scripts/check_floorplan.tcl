@@ -372,18 +372,27 @@ for {set chain 0} {$chain < $spec_chains} {incr chain} {
     if {$count > 1000000} { lappend problems "chain $chain loops"; break }
     set net [[$flop findITerm Q] getNet]
   }
-  # The chain must reach the display pad of its scan output through buffers
-  # and the test mux.
+  # The chain must reach the display pad of its scan output through buffers,
+  # the test mux and the output mux, a few cells at most and no register.
   set pad_key [lindex $scan_out_pads $chain]
   set target [expr {[dict exists $pads $pad_key] ? [[[$block findInst [dict get $pads $pad_key]] findITerm c2p] getNet] : "NULL"}]
   set reaches 0
-  foreach branch [buffered $net] {
-    foreach load [$branch getITerms] {
-      if {![$load isInputSignal]} { continue }
-      foreach out [[$load getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && $target in [buffered [$out getNet]]} { set reaches 1 }
+  set frontier [list $net]
+  for {set depth 0} {$depth < 4 && !$reaches} {incr depth} {
+    set following {}
+    foreach current $frontier {
+      if {$current eq $target} { set reaches 1 }
+      foreach load [$current getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] in $scan_masters} { continue }
+        foreach out [[$load getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend following [$out getNet] }
+        }
       }
     }
+    set frontier $following
+  }
+  foreach current $frontier {
+    if {$current eq $target} { set reaches 1 }
   }
   if {$target eq "NULL" || !$reaches} {
     lappend problems "chain $chain does not reach $pad_key"
