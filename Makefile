@@ -116,8 +116,10 @@ SIGNOFF_CONFIG := signoff/hamlet_fbdec.toml
 
 .PHONY: signoff signoff-quick signoff-early
 # The whole sign-off from a clean build: every stage to GDS, the views, the command and the project's own checks.
+SIGNOFF_CORES ?= 12
+
 signoff: $(LAYOUT_DIR)/final.gds views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES)
 	$(MAKE) check-floorplan four-state scan-shift clock-report
 	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v
 
