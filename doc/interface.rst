@@ -942,8 +942,8 @@ tile for that position completes. Every other position keeps its content.
        flight are lost, except those whole in a hold slot, which are still
        copied. The code limits are zero until the next table packet,
        so every tile before it ends on a bad code and is written with its
-       reference. ``sdram_dropped`` is set if the SDRAM domain had part of a
-       tile.
+       reference. ``sdram_dropped`` is set at every core reset, whether or
+       not the SDRAM domain had part of a tile.
    * - SDRAM
      - SDRAM pins NOP with ``sdram_dqm`` high, then a full initialization.
        Tiles in flight or held are lost or written with undefined content.

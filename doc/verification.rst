@@ -126,7 +126,13 @@ run there, at seed 5.
        Then one status bit at a time: short payload, long payload, code past
        the code space, symbol without a meaning, bad type bytes, positions out
        of range (payload consumed, TILES_DONE unchanged), empty delta payload,
-       and short and long tiles straight into a table packet.
+       and short and long tiles straight into a table packet. Also a core
+       reset with the decoder idle after one ``tile_short`` event (STATUS
+       then reads only ``stream_stopped``, ``sdram_dropped`` aside), and
+       tiles on every lane that use the 12-bit code one below each context's
+       odd length-12 limit. This run drives ``clk_sdram`` at 10.01 ns, so
+       that every crossing between the SDRAM and ring domains meets every
+       phase within 10 us.
      - 9
      - pass
      - 1.83
@@ -441,3 +447,40 @@ Known weaknesses
   seen.
 * The timing of the display is not judged for up to 400 ns before the pixel
   reset is known to be active, so a wrong sync edge in that window is missed.
+* The bench does not judge ``sdram_dropped`` after a core reset, and nothing
+  checks that ``core_dropped`` is set after a host reset that cuts a packet.
+* The arbiter's write-data count (one word late on an even count) is reached
+  only when a fetch or refresh falls between the last two rows of the last
+  tile in the chip, which no run forces.
+
+Mutants
+-------
+
+The reset runs check the STATUS drop bits after every reset: after an SDRAM
+reset ``core_dropped`` and ``pixel_dropped`` are set and ``sdram_dropped`` is
+clear, after a pixel reset with scan-out enabled ``sdram_dropped`` is set and
+the other two are clear, a host reset leaves ``sdram_dropped`` and
+``pixel_dropped`` clear, and a core reset ``core_dropped`` and
+``pixel_dropped``. With these and the malformed additions the sign-off
+mutation check caught 25 of 30 mutants of its fixed draw (83.3%, against at
+least 85%) and 17 of 20 of its control draw. The survivors, none of which
+could be caught at the pins by the runs so far:
+
+* Lane 2's length-8 compare with bit 0 of the window held at 1. The parser
+  writes that limit as a sum shifted left by 4, so it is a multiple of 16, and
+  for an even limit the mutated compare agrees with the original. No proof of
+  this across the parser and the lane finished.
+* The combiner's reference room limit one lower: a lane waits one more word
+  before its next reference request, and the specification fixes neither the
+  cycle nor the order of reference reads.
+* The arbiter's write-data count (see above).
+* Lane 2's table RAM enable held on: the extra reads are never used. Not
+  proved.
+* Lane 1's clock gate held open: no run or probe found a lane flop that
+  changes while the enable is low. Not proved.
+
+In the control draw the survivors are the loss of a second ``core_dropped``
+event while the bit is already set, ``tile_words`` not loaded in the parser's
+check state (only the lane choice and waiting time change), and ``phy_dq``
+loaded in every cycle (the output enable loads with it, so the pads never
+drive a changed value).
