@@ -51,11 +51,12 @@ Board
 - ``sdram_clk`` is the ``clk_sdram`` pad's clock sent straight out through an
   output pad ahead of the clock tree. The read capture flops sit on a late
   leaf of about 2.85 ns at the slow corner (run r04).
-- ``disp_clk`` is ``clk_pixel`` through a delay line of twelve delay cells,
-  and data and clock leave through the same mux and pad type. After routing
-  the display outputs miss their 1.5 ns setup at disp_clk at the typical and
-  fast corners (run r07), so the panel link has less margin than the
-  specification asks for until that is mended.
+- ``disp_clk`` is ``clk_pixel`` through a delay line of 13 delay cells, and
+  data and clock leave through the same mux and pad type. The falling
+  ``disp_clk`` edge keeps a miss of a few tenths of a nanosecond against the
+  panel's 1.5 ns setup at the fast corner or hold at the slow corner (run
+  r08), so the panel link has slightly less margin than the specification
+  asks for.
 - ``test_mode`` and ``scan_en`` must be tied low on the board. In test mode
   ``host_data[3:0]`` are the scan inputs and ``disp_data[3:0]`` the scan
   outputs of the four chains, and every domain runs on ``clk_core``.

@@ -228,30 +228,33 @@ Exceptions
      - shift
      - in test mode ``rst_n`` reaches every flop's reset directly, and the
        tester holds it inactive while it shifts
-   * - ``set_min_delay 2.9`` and ``set_max_delay 8.0`` across the display
-       delay line
+   * - ``set_false_path`` from a display high-half register to the falling
+       ``disp_clk`` edge, and from a low-half register to the rising edge
      - func
-     - the window that the panel's setup (fast corner) and hold at the
-       falling edge (slow corner) leave for the chain
+     - the mux passes a high-half register only while ``clk_pixel`` is high,
+       so its value is sampled only at the rising ``disp_clk`` edge, and the
+       mirror image for the low half. The register is loaded at the edge that
+       turns its mux input away.
+   * - ``set_false_path`` from ``clock_on_reg`` to the ``disp_clk`` mux
+     - func
+     - the flop's data input is tied high, so it rises once after the pixel
+       reset ends and then holds. The clock gating check that the timer
+       infers at the mux never sees a change while the clock runs.
 
 The SDRAM read capture registers in ``u_sdram_phy`` are clocked from a late
 leaf of the ``clk_sdram`` tree. This is not an SDC exception, and the sign-off
 configuration lists those registers as a timing offset.
 
-The display multicycle paths are inside one clock family, so they need a check
-of their own. The testbench's panel receiver samples ``disp_data`` at both
-edges of ``disp_clk``, 4.6 ns after each edge as the delay line places it, and
-compares every pixel of every checked line with the reference model (runs
-workload, raster and reset_pixel). The relaxation of the scan data inputs in
-``func`` rests on the case analysis of ``scan_en``: the scan flop's setup arc
-from ``SCD`` is conditional on ``SCE`` in the library, and ``SCE`` is
-``scan_en`` through its pad and buffer tree.
-
-After routing, the display outputs miss setup by 1.37 ns at the fast corner
-(run r06) while hold at the slow corner keeps 0.097 ns. The data flops are
-clocked through the ``clk_pixel`` tree and the delay line starts ahead of it,
-so the window moves between corners and no stage count of one delay cell
-fits. This stays open.
+The display multicycle paths and false paths are between ``clk_pixel`` and
+the clock generated from it, so they need a check of their own. The
+testbench's panel receiver samples ``disp_data`` at both edges of ``disp_clk``
+and compares every pixel of every checked line with the reference model (runs
+workload, raster and reset_pixel). That run is zero-delay, so it shows that
+each half reaches the port in the half of ``clk_pixel`` that the constraints
+assume, not the delays. The relaxation of the scan data inputs in ``func``
+rests on the case analysis of ``scan_en``: the scan flop's setup arc from
+``SCD`` is conditional on ``SCE`` in the library, and ``SCE`` is ``scan_en``
+through its pad and buffer tree.
 
 SDRAM read capture
 ==================
@@ -289,24 +292,25 @@ Display delay line
 ==================
 
 Data, strobes and ``disp_clk`` leave through the same mux cell and the same pad
-type, so their common delays cancel and the window depends on the delay line
-D. The data mux switches on ``clk_pixel`` and the clock mux on ``clk_pixel``
-after D, so each panel edge falls D after the data change (less the
-clock-to-output of the DDR registers, which only the rising half sees). Setup
-at the panel needs D of at least 1.5 ns, plus 0.667 ns of uncertainty and the
-5% derate on the pad and mux paths, which gives the 2.9 ns at the fast corner.
-Hold at the falling edge lasts until the next rising edge of ``clk_pixel``. The
-slow corner's low phase at the pad is 10.5 ns, so D may be at most
-10.5 - 1.5 - 0.05 less the derate on the paths, which is the 8.0 ns bound.
+type. The data muxes switch on ``clk_pixel``, and each register changes only
+while its mux input is not selected, so a data port changes with the select
+alone. The clock mux switches on ``clk_pixel`` after the chain, so each panel
+edge falls one chain delay after the data change. Setup is checked from the
+clock source through the mux selects to the ``disp_clk`` edge of the same
+name, and hold to the edge before it. The port checks replace the minimum and
+maximum delay bounds on the chain that earlier runs carried.
 
-The line holds 12 sg13g2_dlygate4sd3_1 cells. Static timing of the
-synthesized netlist gives it 8.03 ns at the slow corner with the late derate
-and 2.91 ns at the fast corner with the early derate. The minimum bound holds
-by 0.01 ns and the maximum bound fails by 0.03 ns. The ratio of slow to fast
-delay of this cell (2.76 with derates) equals the ratio of the bounds, so no
-number of these cells fits inside both. The line needs a cell mix with a
-smaller spread, or the bounds need to be derived again from the port checks,
-which are what the panel sees.
+Static timing of the placed design with the tree (run r08, flow estimates)
+gives the chain of 13 sg13g2_dlygate4sd3_1 cells about 3.2 ns at the fast
+corner and 8.2 ns at the slow corner. The falling edge of the output pad is
+about 1.3 ns faster than its rising edge at the fast corner, so the falling
+``disp_clk`` edge comes early against a rising data bit there. With 13 cells
+the fast corner misses setup by about 0.3 ns and the slow corner keeps hold by
+about 0 ns, and one cell more or less moves about 0.25 ns from one to the
+other. The window therefore stays open by a few tenths of a nanosecond. A
+chain with a separate, shorter delay for the falling edge would not help,
+because the same falling edge is early at the fast corner and late at the
+slow corner.
 
 Results
 =======
