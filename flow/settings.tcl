@@ -58,12 +58,7 @@ set io_filler_masters {
   sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 set bondpad_master bondpad_70x70
-# The bond pad stands off the pad cell, and a bridge on Metal3 to TopMetal2
-# joins them, because the pad cell's own metal at that edge is 3 um deep and
-# the kit asks for 7 um of metal leaving a pad opening (Pad.fR).
-set bond_pad_gap 10.0
-set bondpad_offset [list 5.0 [expr {-$bond_pad_size - $bond_pad_gap}]]
-set bond_bridge_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set bondpad_offset {5.0 -70.0}
 # West and east sides run south to north, south and north sides west to
 # east. A bus range is placed in the order written.
 set pad_order(west) {
