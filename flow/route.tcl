@@ -15,8 +15,10 @@ set bottom_signal_layer Metal2
 set top_signal_layer Metal5
 # Metal2 keeps a reserve for pin access. At 0.65 it overflowed in the cell-free
 # channels between the RAMs, which carry the buses across the lane bands on
-# Metal2 and Metal4 only, while Metal2 was 30% used over the die.
-set layer_adjustments {Metal2 0.35 Metal3 0.5 Metal4 0.10 Metal5 0.15}
+# Metal2 and Metal4 only, while Metal2 was 30% used over the die. At 0.35 the
+# tile buffer buses of the lanes still overflowed by one or two vertical
+# tracks in one gcell (r08 trials), with Metal2 18% used.
+set layer_adjustments {Metal2 0.30 Metal3 0.5 Metal4 0.10 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set setup_margin 0.0
