@@ -42,9 +42,10 @@ if {$lanes < 3 || [array size table_ram] != $lanes || [array size line_ram] != 2
 
 # Lane 0 is at the top. Each band has its tile RAM east of the west channel
 # and its table RAM east of that, bottoms aligned, pins facing the lane logic
-# below them. The two RAMs keep a halo each, so the channel between them is
-# 80 um: with one shared halo it overflowed at global route with the buses
-# that cross the band.
+# below them. The channel between the two RAMs is three halos, 120 um: with
+# one shared halo it overflowed at global route with the buses that cross the
+# band, and at 80 um it still overflowed by one to nine vertical tracks beside
+# lane 1's tile RAM (r08 trials).
 set band_height [expr {($core_height - $north_strip - $south_row) / $lanes}]
 if {$band_height < $lane_band_min} {
   puts "Warning: lane bands are [format %.1f $band_height] um, under $lane_band_min um"
@@ -55,7 +56,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set band_top [expr {$core_height - $north_strip - $lane * $band_height}]
   set macro_y [expr {$band_top - $macro_halo - $tile_height}]
   place_at $tile_ram($lane) [expr {$west_channel + $macro_halo}] $macro_y R0
-  place_at $table_ram($lane) [expr {$west_channel + 3 * $macro_halo + $tile_width}] $macro_y R0
+  place_at $table_ram($lane) [expr {$west_channel + 4 * $macro_halo + $tile_width}] $macro_y R0
   puts [format "Lane %d band: y %.1f to %.1f um in the core" $lane [expr {$band_top - $band_height}] $band_top]
 }
 

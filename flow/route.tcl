@@ -17,11 +17,8 @@ set top_signal_layer Metal5
 # channels between the RAMs, which carry the buses across the lane bands on
 # Metal2 and Metal4 only, while Metal2 was 30% used over the die. At 0.35 the
 # tile buffer buses of the lanes still overflowed by one or two vertical
-# tracks in one gcell (r08 trials), with Metal2 18% used. At 0.30 the same
-# gcell at the east edge of a tile buffer overflowed one Metal4 track, where
-# Metal4 carries the buses over the macro channel and is 18% used, so Metal4
-# keeps 5% in place of 10%.
-set layer_adjustments {Metal2 0.30 Metal3 0.5 Metal4 0.05 Metal5 0.15}
+# tracks in one gcell (r08 trials), with Metal2 18% used.
+set layer_adjustments {Metal2 0.30 Metal3 0.5 Metal4 0.10 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set setup_margin 0.0
