@@ -132,13 +132,13 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 # CONTINUOUS INTEGRATION
 
 .PHONY: ci
-# The placed netlist is proved equal to the synthesized one by the equivalence tool, and the synthesized netlist
-# equal to the RTL by the sign-off command's rtl check. The equivalence tool's own proof of that step
+# The placed netlist is proved equal to the RTL by the sign-off command's rtl check, and equal to the synthesized
+# netlist by the equivalence tool. The equivalence tool's own proof of the synthesized netlist against the RTL
 # (make equivalence) ends undecided on the lanes' table RAM address logic, and stays an open item.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --only rtl --out build/signoff/ci-rtl
+	signoff run $(SIGNOFF_CONFIG) --only rtl -D layout_def=$(LAYOUT_DIR)/6_place.def --out build/signoff/ci-rtl
 	$(MAKE) equivalence-layout EQ_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/signoff/early
 	$(MAKE) check-floorplan

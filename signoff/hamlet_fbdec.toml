@@ -2,9 +2,13 @@ include = "signoff/hamlet_fbdec.limits.toml"
 design = "design.json"
 patience = 4
 
+# CI names the placed DEF for its rtl check: -D layout_def=build/layout/6_place.def
+[vars]
+layout_def = "build/layout/final.def"
+
 [files]
 synth = "build/synth/hamlet_fbdec.v"
-def = "build/layout/final.def"
+def = "$layout_def"
 gds = "build/layout/final.gds"
 
 # VIEWS
