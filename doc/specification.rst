@@ -830,8 +830,8 @@ for 13 cells), the output pad's faster falling edge against its rising edge
 (about 1.3 ns at the fast corner into 10 pF) and the 5% derates. The sum comes
 to slightly more than the half period, so the falling ``disp_clk`` edge keeps
 a miss of a few tenths of a nanosecond at either the fast corner (setup) or
-the slow corner (hold), whatever the number of cells. Run r08 gives the
-figures.
+the slow corner (hold), whatever the number of cells. In run r08 setup at the
+fast corner misses by 0.16 ns.
 
 Power grid
 ==========

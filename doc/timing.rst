@@ -305,8 +305,10 @@ gives the chain of 13 sg13g2_dlygate4sd3_1 cells about 3.2 ns at the fast
 corner and 8.2 ns at the slow corner. The falling edge of the output pad is
 about 1.3 ns faster than its rising edge at the fast corner, so the falling
 ``disp_clk`` edge comes early against a rising data bit there. With 13 cells
-the fast corner misses setup by about 0.3 ns and the slow corner keeps hold by
-about 0 ns, and one cell more or less moves about 0.25 ns from one to the
+sign-off timing of r08 has the fast corner miss setup by 0.16 ns (8 of 52
+endpoints) and meets hold at the slow corner and both checks at the typical
+corner. The flow's estimates after the tree gave the slow corner's hold about
+0.1 ns, and one cell more or less moves about 0.25 ns from one check to the
 other. The window therefore stays open by a few tenths of a nanosecond. A
 chain with a separate, shorter delay for the falling edge would not help,
 because the same falling edge is early at the fast corner and late at the

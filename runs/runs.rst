@@ -90,7 +90,17 @@ otherwise. Area is the standard cell area without macros and pads.
      - not finished
      - 78,089
      - 1.41
+   * - r08 whole sign-off from a clean build
+     - e9893c6
+     - sign-off
+     - -0.16 (fast display outputs); func slow met (+0.89)
+     - -0.56 fast, display outputs
+     - -0.044 in shift, func met
+     - 0
+     - see record
+     - 79,900 without fill
+     - not taken
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
-r06_detailed_route.rst, r07_first_signoff.rst.
+r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst.
