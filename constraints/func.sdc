@@ -77,28 +77,24 @@ set_output_delay -clock disp_clk -clock_fall -add_delay -max 1.500 $display_outp
 set_output_delay -clock disp_clk -clock_fall -add_delay -min -1.500 $display_outputs
 
 # Every display output is a mux that passes its high-half register while clk_pixel is high and its low-half
-# register while it is low, so the ports switch with the mux selects, which carry clk_pixel itself. The delay line
-# puts each disp_clk edge into the half that the clk_pixel edge of the same name opens, so setup from a select is
-# checked at that same edge, and hold at the edge before, which samples the other half.
-set display_cells [get_cells {u_scanout.u_display.g_data_mux*.u_cell u_scanout.u_display.u_de_mux u_scanout.u_display.u_hsync_mux u_scanout.u_display.u_vsync_mux}]
-set display_selects [get_pins -of_objects $display_cells -filter "name == S"]
-set display_high_inputs [get_pins -of_objects $display_cells -filter "name == A1"]
-set display_low_inputs [get_pins -of_objects $display_cells -filter "name == A0"]
-set_multicycle_path 0 -setup -rise_from [get_clocks clk_pixel] -through $display_selects -rise_to [get_clocks disp_clk]
-set_multicycle_path 0 -setup -fall_from [get_clocks clk_pixel] -through $display_selects -fall_to [get_clocks disp_clk]
+# register while it is low, so the ports switch with the mux selects, which carry clk_pixel itself from its port.
+# The delay line puts each disp_clk edge into the half that the clk_pixel edge of the same name opens, so setup
+# from the clk_pixel port is checked at that same edge, and hold at the edge before, which samples the other half.
+set_multicycle_path 0 -setup -rise_from [get_ports clk_pixel] -rise_to [get_clocks disp_clk]
+set_multicycle_path 0 -setup -fall_from [get_ports clk_pixel] -fall_to [get_clocks disp_clk]
 
 # A high-half register is loaded at the falling edge, after its select has fallen, so it reaches the port only
 # from the next rising edge on and is sampled at the next rising disp_clk edge. Its path to the falling disp_clk
 # edge, which samples the low half, is false. The low-half registers are the mirror image. The registers and the
 # selects hang on leaves of the same clk_pixel tree, so a register changes one clock-to-output delay, less the
 # skew between two leaves, after its select has turned away from it.
-set_false_path -fall_from [get_clocks clk_pixel] -through $display_high_inputs -fall_to [get_clocks disp_clk]
-set_false_path -rise_from [get_clocks clk_pixel] -through $display_low_inputs -rise_to [get_clocks disp_clk]
+set_false_path -from [get_cells u_scanout.u_display.high_*_reg*] -fall_to [get_clocks disp_clk]
+set_false_path -from [get_cells u_scanout.u_display.low_*_reg*] -rise_to [get_clocks disp_clk]
 
 # clock_on_reg has its data input tied high, so it rises once, at the first clk_pixel edge after the pixel reset
 # ends, and stays high until the next reset. The timer's clock gating check between it and the delayed clock at
-# the disp_clk mux therefore never sees a change while the clock runs.
-set_false_path -from [get_cells u_scanout.u_display.clock_on_reg*] -to [get_pins u_scanout.u_display.u_clock_mux/A1]
+# the disp_clk mux, its only load, therefore never sees a change while the clock runs.
+set_false_path -from [get_cells u_scanout.u_display.clock_on_reg*] -to [get_clocks clk_pixel]
 
 # The panel's setup and hold at both disp_clk edges are checked above at every corner, from the clock source
 # through the selects on one side and through the delay line on the other, so the delay line needs no bound of

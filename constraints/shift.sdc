@@ -24,8 +24,8 @@ source constraints/board.tcl
 set shift_inputs [get_ports {host_data[*] host_valid scan_en ring_in sdram_dq[*] clk_sdram clk_pixel clk_host clk_ring}]
 set_input_delay -clock clk_scan -max 15.000 $shift_inputs
 set_input_delay -clock clk_scan -min 0.000 $shift_inputs
-# The forwarded clocks are not observed in shift.
-set shift_outputs [get_ports {host_ready ring_out sdram_ras_n sdram_cas_n sdram_we_n sdram_ba[*] sdram_a[*] sdram_dqm[*] sdram_dq[*] disp_de disp_hsync disp_vsync disp_data[*]}]
+# The forwarded clocks take the same budget, although the tester does not need them in shift.
+set shift_outputs [get_ports {host_ready ring_out sdram_ras_n sdram_cas_n sdram_we_n sdram_ba[*] sdram_a[*] sdram_dqm[*] sdram_dq[*] disp_de disp_hsync disp_vsync disp_data[*] disp_clk sdram_clk}]
 set_output_delay -clock clk_scan -max 15.000 $shift_outputs
 set_output_delay -clock clk_scan -min 0.000 $shift_outputs
 

@@ -132,8 +132,8 @@ First review
      - Aim at 4.6 ns typical, between 2.9 ns fast and 8.0 ns slow, bounded by
        minimum and maximum delay constraints.
      - sign-off timing of the display outputs on both edges at slow and fast
-     - open: the falling ``disp_clk`` edge misses by a few tenths of a
-       nanosecond at the fast or slow corner (runs r07, r08; see row 21)
+     - open: setup at the fast corner misses by 0.16 ns (run r08; see row
+       21)
    * - 12
      - A 2,480 um die overlapped the IO cells by 30 um once the kit's 70 um
        bond pads and seal ring offset were counted.
@@ -277,6 +277,7 @@ reviewed by anyone outside the design.
        scan outputs enter ahead of the DDR muxes, and the chain has 13 cells.
      - sign-off timing of the display outputs; workload, raster and
        reset_pixel for the pixel order
-     - open: the pad's faster falling edge and the chain's spread leave a
-       miss of a few tenths of a nanosecond (run r08); the testbench runs
-       pass
+     - open: setup at the fast corner misses by 0.16 ns (run r08, from
+       -1.15 ns in r07), because the pad's faster falling edge and the
+       chain's spread leave no cell count that fits both corners; the
+       testbench runs pass

@@ -235,7 +235,8 @@ Exceptions
        so its value is sampled only at the rising ``disp_clk`` edge, and the
        mirror image for the low half. The register is loaded at the edge that
        turns its mux input away.
-   * - ``set_false_path`` from ``clock_on_reg`` to the ``disp_clk`` mux
+   * - ``set_false_path`` from ``clock_on_reg`` to ``clk_pixel`` (its only
+       load is the ``disp_clk`` mux)
      - func
      - the flop's data input is tied high, so it rises once after the pixel
        reset ends and then holds. The clock gating check that the timer
@@ -296,8 +297,8 @@ type. The data muxes switch on ``clk_pixel``, and each register changes only
 while its mux input is not selected, so a data port changes with the select
 alone. The clock mux switches on ``clk_pixel`` after the chain, so each panel
 edge falls one chain delay after the data change. Setup is checked from the
-clock source through the mux selects to the ``disp_clk`` edge of the same
-name, and hold to the edge before it. The port checks replace the minimum and
+``clk_pixel`` port through the mux selects to the ``disp_clk`` edge of the
+same name, and hold to the edge before it. The port checks replace the minimum and
 maximum delay bounds on the chain that earlier runs carried.
 
 Static timing of the placed design with the tree (run r08, flow estimates)
