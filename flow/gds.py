@@ -188,10 +188,12 @@ print(f"GDS: Activ fill {activ_area / 1e6:.3f} mm2, GatPoly fill {gatpoly_area /
 # Inside the pad ring the kit's fill leaves Metal2 to Metal5 under their 25%
 # window density (MxFil.h), because its squares of 1 and 4 um rarely fit
 # between the routes. The free space there, kept 0.5 um from all metal, is
-# filled in square pieces on a grid, and slivers and small pieces are
-# dropped. Metal2 has the least free space and takes the densest grid. The
-# upper layers are sparser, since Metal4 and Metal5 with a dense grid went
-# past the 60% global maximum (Mx.k).
+# filled in square pieces on a grid. Parts of a piece narrower than the
+# filler's width are cut off, and a piece still too narrow or too close to
+# another is dropped whole (r08, with a width of 0.4 um, had 957,000 places
+# under MxFil.a1 and MxFil.b). Metal2 has the least free space and takes the
+# densest grid. The upper layers are sparser, since Metal4 and Metal5 with a
+# dense grid went past the 60% global maximum (Mx.k).
 metal_fill_layers = [      # layer, name, piece and gap in um, the piece under the 5 um of MxFil.a2
     (10, "Metal2", 4.0, 0.5),
     (30, "Metal3", 3.0, 1.0),
@@ -199,14 +201,16 @@ metal_fill_layers = [      # layer, name, piece and gap in um, the piece under t
     (67, "Metal5", 2.0, 2.0),
 ]
 metal_fill_space = 0.5             # above the 0.42 of MxFil.c
-metal_fill_min_width = 0.4
-metal_fill_min_area = 0.5
+metal_fill_min_width = 1.0         # MxFil.a1
+metal_fill_min_gap = 0.42          # MxFil.b
+metal_fill_min_area = 1.0
 core_border = 330.0                # seal ring space, bond pad, pad cell and a gap
 core = db.Region(top.bbox().enlarged(-int(core_border / layout.dbu), -int(core_border / layout.dbu)))
 bond_pads = db.Region(top.begin_shapes_rec(layout.layer(41, 0))).sized(int(5.0 / layout.dbu))
 devices = db.Region(top.begin_shapes_rec(layout.layer(26, 0))).sized(int(1.0 / layout.dbu))
 space = int(round(metal_fill_space / layout.dbu))
-half_width = int(round(metal_fill_min_width / 2 / layout.dbu))
+min_width = int(round(metal_fill_min_width / layout.dbu))
+min_space = int(round(metal_fill_min_gap / layout.dbu))
 min_area = int(metal_fill_min_area / layout.dbu ** 2)
 for number, name, piece_um, gap_um in metal_fill_layers:
     piece = int(round(piece_um / layout.dbu))
@@ -226,7 +230,10 @@ for number, name, piece_um, gap_um in metal_fill_layers:
             for left in range(x // pitch * pitch, x + tile, pitch):
                 for bottom in range(y // pitch * pitch, y + tile, pitch):
                     pieces.insert(db.Box(left, bottom, left + piece, bottom + piece))
-            pieces = (part & pieces).sized(-half_width, -half_width, 2).sized(half_width, half_width, 2) & part
+            pieces = (part & pieces).sized(-min_width // 2, -min_width // 2, 2).sized(min_width // 2, min_width // 2, 2).merged()
+            narrow = pieces.width_check(min_width).polygons()
+            crowded = (pieces.space_check(min_space).polygons() + pieces.notch_check(min_space).polygons())
+            pieces = pieces.not_interacting(narrow + crowded)
             shapes.insert(pieces.with_area(min_area, None, False))
     filled = db.Region(top.begin_shapes_rec(layout.layer(number, 22))).area() * layout.dbu ** 2
     print(f"GDS: {name} fill {filled / 1e6:.3f} mm2")

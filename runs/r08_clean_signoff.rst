@@ -88,7 +88,10 @@ Metal4 50%, Metal5 46% over the die).
      - see the run table
 
 New misses: the clock inverter of the 16 falling-edge display registers drives
-16 pins against the fanout limit of 8; the five display exceptions match no
-path by the exceptions check's count, although the flow's timer applies them;
-and the forwarded clocks have no output delay in shift. Each stands in
-signoff/pending.
+16 pins against the fanout limit of 8, the five display exceptions matched no
+path by the exceptions check's count, and the forwarded clocks had no output
+delay in shift. The fanout miss stands in signoff/pending. The exceptions were
+written again from the ``clk_pixel`` port and from the display registers, and
+the forwarded clocks got the tester budget in shift. An early run on the
+placed layout then passed exceptions (3 of 3), constrained (19 of 19) and sdc;
+no whole run has been made with those constraints.
