@@ -23,7 +23,7 @@ FORCE:
 
 # LAYOUT STAGES
 
-FLOW_COMMON := flow/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/board.tcl
+FLOW_COMMON := flow/settings.tcl constraints/func.sdc constraints/board.tcl
 
 $(LAYOUT_DIR)/1_floorplan.sig: $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) FORCE
 	@$(SIGN)
@@ -55,7 +55,8 @@ $(LAYOUT_DIR)/6_place.sig: $(LAYOUT_DIR)/5_pdn.sig flow/place.tcl FORCE
 $(LAYOUT_DIR)/6_place.odb: $(LAYOUT_DIR)/6_place.sig $(LAYOUT_DIR)/5_pdn.odb
 	$(PNR_RUN) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1
 
-$(LAYOUT_DIR)/7_cts.sig: $(LAYOUT_DIR)/6_place.sig flow/cts.tcl FORCE
+# Only the clock tree and routing stages read the shift constraints.
+$(LAYOUT_DIR)/7_cts.sig: $(LAYOUT_DIR)/6_place.sig constraints/shift.sdc flow/cts.tcl FORCE
 	@$(SIGN)
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.sig $(LAYOUT_DIR)/6_place.odb
 	$(PNR_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1
@@ -114,7 +115,7 @@ scan-shift: $(LAYOUT_DIR)/6_place.odb
 
 SIGNOFF_CONFIG := signoff/hamlet_fbdec.toml
 
-.PHONY: signoff signoff-quick signoff-early
+.PHONY: signoff signoff-extra signoff-quick signoff-early
 # The whole sign-off from a clean build: every stage to GDS, the views, the command and the project's own checks.
 SIGNOFF_CORES ?= 12
 
@@ -122,6 +123,10 @@ signoff: $(LAYOUT_DIR)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES)
 	$(MAKE) check-floorplan four-state scan-shift clock-report
 	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v
+
+# The extra rule sets of the kit's deck, which the whole sign-off leaves out as a release does.
+signoff-extra: $(LAYOUT_DIR)/final.gds
+	signoff run signoff/hamlet_fbdec_extra.toml --only drc --out build/signoff/extra -j $(SIGNOFF_CORES)
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/quick

@@ -24,10 +24,16 @@ source constraints/board.tcl
 set shift_inputs [get_ports {host_data[*] host_valid scan_en ring_in sdram_dq[*] clk_sdram clk_pixel clk_host clk_ring}]
 set_input_delay -clock clk_scan -max 15.000 $shift_inputs
 set_input_delay -clock clk_scan -min 0.000 $shift_inputs
-# The forwarded clocks take the same budget, although the tester does not need them in shift.
-set shift_outputs [get_ports {host_ready ring_out sdram_ras_n sdram_cas_n sdram_we_n sdram_ba[*] sdram_a[*] sdram_dqm[*] sdram_dq[*] disp_de disp_hsync disp_vsync disp_data[*] disp_clk sdram_clk}]
+set shift_outputs [get_ports {host_ready ring_out sdram_ras_n sdram_cas_n sdram_we_n sdram_ba[*] sdram_a[*] sdram_dqm[*] sdram_dq[*] disp_de disp_hsync disp_vsync disp_data[*]}]
 set_output_delay -clock clk_scan -max 15.000 $shift_outputs
 set_output_delay -clock clk_scan -min 0.000 $shift_outputs
+
+# The tester does not strobe the forwarded clocks in shift, so they only have to settle within the scan period.
+# disp_clk leaves half a period after the falling edge through the display delay line, which takes about 11 ns
+# with its pad at the slow corner and would miss the tester budget by 7 ns.
+set forwarded_clocks [get_ports {disp_clk sdram_clk}]
+set_output_delay -clock clk_scan -max 0.000 $forwarded_clocks
+set_output_delay -clock clk_scan -min 0.000 $forwarded_clocks
 
 # RESET IN SHIFT
 

@@ -163,11 +163,16 @@ count from the forwarded clock at its own output pin.
      - ``clk_scan``
      - 0.0
      - 15.0
-   * - every output, in ``shift``
+   * - every output but the forwarded clocks, in ``shift``
      - out
      - ``clk_scan``
      - 0.0
      - 15.0
+   * - ``disp_clk`` and ``sdram_clk``, in ``shift``
+     - out
+     - ``clk_scan``
+     - 0.0
+     - 0.0
 
 The ring has no board figure. We let ``ring_in`` change between 5 and 80 ns
 after the rising edge of ``clk_ring`` and require ``ring_out`` to settle
@@ -178,7 +183,11 @@ has to stand in the sign-off configuration as a port budget.
 In ``shift`` the scan inputs are ``host_data[3:0]`` and the scan outputs
 ``disp_data[3:0]``. The other pins take the same 0 to 15 ns tester budget
 against ``clk_scan``, because they still carry paths in the shift netlist before
-the chains are stitched, and those paths must not be left unconstrained.
+the chains are stitched, and those paths must not be left unconstrained. The
+tester does not strobe the forwarded clocks in shift, so they only have to
+settle within the scan period. ``disp_clk`` leaves half a period after the
+falling edge of ``clk_scan`` through the display delay line, about 11 ns with
+its pad at the slow corner, and would miss the tester budget by 7 ns.
 
 Exceptions
 ==========

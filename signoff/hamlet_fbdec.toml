@@ -1,131 +1,7 @@
-include = "signoff/hamlet_fbdec.limits.toml"
-design = "design.json"
-patience = 4
+include = "signoff/hamlet_fbdec.common.toml"
+name = "hamlet_fbdec"
 
-# CI names the placed DEF for its rtl check: -D layout_def=build/layout/6_place.def
-[vars]
-layout_def = "build/layout/final.def"
-
-[files]
-synth = "build/synth/hamlet_fbdec.v"
-def = "$layout_def"
-gds = "build/layout/final.gds"
-
-# VIEWS
-# The layout is made with the PDK's own technology, cell and IO LEFs (their via rules and pad sites), and the
-# bond pad of the kit's reference flow.
-
-[platform]
-lef = [
-    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
-    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
-    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
-]
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# PAD CELL TIMING VIEWS
-
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# MEMORIES
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# PORT BUDGETS NOT IN THE LIMITS
-
-# The ring is a 10 MHz serial link with no board figure; the specification gives it these budgets
-# (interface document, register ring).
-[[timing.port]]
-name = ["ring_in", "ring_out"]
-modes = ["func"]
-input_ns = [5.0, 80.0]
-output_ns = [0.0, 60.0]
-
-# In shift every other pin is held to the tester's budget of the scan pins.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 15.0]
-output_ns = [0.0, 15.0]
-
-# LISTED TIMING OFFSETS
-
-[[timing.offset]]
-name = ["u_sdram_phy.capture_reg*"]
-reason = "the sdram_dq read capture flops sit on a late clk_sdram leaf of at least 2.5 ns at the slow corner, so that read data crossing the pads within the 10 ns cycle are captured one edge after they are due (specification, pads and board timing)"
-
-# PAD PINS HELD TO THEIR TABLES
-
-[[timing.macro_pin]]
-name = ["u_pad_*.u_cell/pad"]
-reason = "the output pads drive the specification's 10 pF board load, above the 0.7 to 2.6 pF limits that their library states, while their delay tables reach 10 to 30 pF; the pins are held to the tables' range"
-
-# CLOCK DOMAIN CROSSINGS
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_arbiter.sdram_quiet", "u_bridge.u_*_fifo.rd_gray", "u_bridge.u_*_fifo.wr_gray", "u_host_if.u_byte_fifo.rd_gray", "u_host_if.u_byte_fifo.wr_gray", "u_parser.stream_enabled_reg", "u_ring.g_channel[*].u_acknowledge.source_toggle_reg", "u_ring.g_channel[*].u_request.source_toggle_reg", "u_ring.scanout_enable_reg", "u_ring.soft_reset_reg", "u_ring.u_stream_start.source_toggle_reg", "u_scanout.u_display.request_toggle", "u_scanout.u_fetch.done_toggle"]
-reason = "Gray-coded FIFO pointers, toggles of the pulse and request handshakes, and levels (quiet, stream enabled, scan-out enable, soft resets) each enter a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "u_clocks.u_reset_*.sync_stage2_reg"]
-reason = "rst_n is asynchronous and enters every domain through a reset synchronizer with asynchronous assertion and synchronous release"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_host_if.u_byte_fifo.storage", "u_bridge.u_*_fifo.storage"]
-reason = "a FIFO word is read only after the Gray write pointer that covers it has crossed through the read side's synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_scanout.u_display.request_line", "u_scanout.u_fetch.done_line"]
-reason = "the line number is held while the request or done toggle crosses, and is read only after the toggle's synchronizer shows the change"
-
-[[crossing]]
-scheme = "static"
-from = ["u_ring.h_active", "u_ring.h_total", "u_ring.h_sync_start", "u_ring.h_sync_end", "u_ring.v_active", "u_ring.v_total", "u_ring.v_sync_start", "u_ring.v_sync_end", "u_ring.guard", "u_ring.fb_row", "u_ring.hold_row"]
-reason = "configuration registers may be written only while scan-out is disabled and no tile is in the decoder (interface document, configuration writes during traffic)"
-
-# SCAN
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a lockup latch joins two parts of a scan chain on different clock roots, so that the chain shifts without a hold race"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["disp_data[0]", "disp_data[1]", "disp_data[2]", "disp_data[3]"]
-stage = "layout"
-reason = "the layout swaps every flop but the synchronizers' first stages for a scan flop after the floorplan, stitches four chains with lockup latches after global placement, and puts a scan-out mux in front of disp_data[3:0]; in functional mode test_mode and scan_en are held low"
+# The extra rule sets of the kit's deck are left out, as at a release of a design over 10,000 cells. On this die the
+# front-end set alone ran for over two hours on one thread; signoff/hamlet_fbdec_extra.toml runs them on their own.
+[decks]
+extra_rules = false

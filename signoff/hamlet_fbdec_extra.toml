@@ -1,0 +1,2 @@
+include = "signoff/hamlet_fbdec.common.toml"
+name = "hamlet_fbdec"
