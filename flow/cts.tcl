@@ -28,6 +28,9 @@ set small_tree_registers 10
 set small_tree_buffer sg13g2_buf_4
 set setup_margin 0.0
 set hold_margin 0.1                ;# SRAM inputs need it at the fast corner
+set max_clock_fanout 8
+set scan_feed_buffer sg13g2_buf_16
+set scan_feed_reach 1200.0          ;# um from the clk_core pad
 
 # DESIGN AND CORNERS
 
@@ -53,6 +56,10 @@ proc net_driver {net} {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc is_repeater {inst} {
@@ -113,6 +120,47 @@ if {[llength $delay_line]} {
   set_dont_touch $delay_line
 }
 
+# SCAN CLOCK FEED
+
+# In test mode clk_core reaches the test input of every clock mux, some of
+# them 2 mm away. Left to repair, that net got one small buffer after the
+# tree, and the slow edge it gave the pixel mux cost the display's scan
+# outputs over a nanosecond in shift. The test inputs get a strong buffer at
+# the pad, and the far ones a second buffer among them.
+set scan_clock_pad [$block findInst [dict get $pads u_pad_clk_core]]
+set scan_clock_pin [$scan_clock_pad findITerm p2c]
+lassign [$scan_clock_pin getAvgXY] ok pad_x pad_y
+set near_pins {}
+set far_pins {}
+set far_x 0
+set far_y 0
+foreach iterm [[$scan_clock_pin getNet] getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A1"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x y
+  if {abs($x - $pad_x) + abs($y - $pad_y) > $scan_feed_reach * $dbu} {
+    lappend far_pins [pin_name $iterm]
+    incr far_x $x
+    incr far_y $y
+  } else {
+    lappend near_pins [pin_name $iterm]
+  }
+}
+set feed_buffers {}
+if {[llength $far_pins]} {
+  set far_location [list [expr {double($far_x) / [llength $far_pins] / $dbu}] [expr {double($far_y) / [llength $far_pins] / $dbu}]]
+  set far_buffer [insert_buffer -buffer_cell $scan_feed_buffer -load_pins $far_pins -location $far_location \
+    -buffer_name scan_clock_feed_far -net_name scan_clock_feed_far_net]
+  lappend feed_buffers $far_buffer
+  lappend near_pins [get_full_name $far_buffer]/A
+}
+lappend feed_buffers [insert_buffer -buffer_cell $scan_feed_buffer -load_pins $near_pins \
+  -location [list [expr {double($pad_x) / $dbu}] [expr {double($pad_y) / $dbu}]] \
+  -buffer_name scan_clock_feed -net_name scan_clock_feed_net]
+set_dont_touch $feed_buffers
+puts "Scan clock feed: [llength $far_pins] far and [expr {[llength $near_pins] - min(1, [llength $far_pins])}] near clock mux test inputs"
+
 # CLOCK ROOTS
 
 # Trees start at the clock mux outputs and the clock gate outputs. From the
@@ -162,10 +210,6 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off for the tree: [llength $sram_pins]"
 
 # CLOCK TREES
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 proc arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
@@ -294,6 +338,53 @@ foreach entry $sram_pins {
   $iterm connect $best
   puts [format "SRAM clock: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# WIDE LEAVES
+
+# The tree builder stops at a repeater that synthesis put ahead of registers,
+# such as the inverter of the display's falling-edge registers, and leaves
+# all its registers on it. Such a repeater is copied, and the registers are
+# shared out among the copies by location.
+foreach root $clock_roots {
+  foreach tree_entry [tree_nets $root] {
+    set net [lindex $tree_entry 0]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set driver [net_driver $net]
+    if {[llength $loads] <= $max_clock_fanout || $driver eq "" || ![is_repeater [$driver getInst]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    set output_name [[$driver getMTerm] getName]
+    set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set ordered [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] 1] }]]
+    for {set group 1} {$group < $groups} {incr group} {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$group"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy_$group"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm $output_name] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      foreach entry $members {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+    }
+    puts "Wide leaf: [$inst getName] drove [llength $loads] clock pins, now $groups copies"
+  }
 }
 
 # SMALL CLOCKS
@@ -515,6 +606,13 @@ foreach corner {slow fast} {
       [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
       [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
   }
+}
+foreach scene {slow_shift fast_shift} {
+  set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $scene]
+  set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $scene]
+  puts [format "Slack %s: setup %s, hold %s ns" $scene \
+    [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
+    [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
 }
 report_tns -max
 report_tns -min

@@ -32,6 +32,23 @@ foreach inst [$block getInsts] {
   $blockage setSoft
 }
 
+# The channel between a lane's tile RAM and its table RAM carries the tile
+# buffer buses down to the pins at the RAMs' lower edges. With logic placed
+# in it, its mouth lacked two or three vertical tracks at global route.
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne $tile_ram_master} {
+    continue
+  }
+  set tile_box [$tile getBBox]
+  foreach table [$block getInsts] {
+    set table_box [$table getBBox]
+    if {[[$table getMaster] getName] eq $table_ram_master && [$table_box yMin] == [$tile_box yMin]} {
+      set blockage [odb::dbBlockage_create $block [$tile_box xMax] [$tile_box yMin] [$table_box xMin] [$tile_box yMax]]
+      $blockage setSoft
+    }
+  }
+}
+
 # Cells that abut the keep-out have their pins in gcells that its routing
 # blockage nearly fills, so the placement blockage reaches a little further.
 set margin [expr {round($keepout_margin * $dbu)}]

@@ -17,8 +17,11 @@ set top_signal_layer Metal5
 # channels between the RAMs, which carry the buses across the lane bands on
 # Metal2 and Metal4 only, while Metal2 was 30% used over the die. At 0.35 the
 # tile buffer buses of the lanes still overflowed by one or two vertical
-# tracks in one gcell (r08 trials), with Metal2 18% used.
-set layer_adjustments {Metal2 0.30 Metal3 0.5 Metal4 0.10 Metal5 0.15}
+# tracks in one gcell (r08 trials), with Metal2 18% used. At 0.30, and 0.10
+# on Metal4, the mouth of lane 1's channel between its tile and table RAMs
+# lacked up to three vertical tracks with logic placed in the channel, and
+# still three at 0.25 and 0.05. Placement now keeps that channel clear too.
+set layer_adjustments {Metal2 0.25 Metal3 0.5 Metal4 0.05 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set setup_margin 0.0
@@ -101,6 +104,13 @@ foreach corner {slow fast} {
       [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
   }
 }
+foreach scene {slow_shift fast_shift} {
+  set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $scene]
+  set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $scene]
+  puts [format "Global route slack %s: setup %s, hold %s ns" $scene \
+    [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
+    [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
+}
 write_db $layout_dir/8_1_global.odb
 if {$overflow > 0} {
   error "Global route overflow of $overflow tracks, see $layout_dir/8_congestion.rpt"
@@ -130,6 +140,13 @@ foreach corner {slow fast} {
       [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
       [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
   }
+}
+foreach scene {slow_shift fast_shift} {
+  set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $scene]
+  set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $scene]
+  puts [format "Routed slack %s: setup %s, hold %s ns" $scene \
+    [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
+    [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
 }
 report_tns -max
 report_tns -min
