@@ -85,7 +85,12 @@ one CPU of the build machine (CPU 9). The bench was built with Verilator
 5.046 (``--binary --timing``) and the kit's cell, IO and SRAM models. Together the runs take 22.6 s, under the 40 s budget. Three timings
 of the bench at seed 1 gave 19.8 s, 22.6 s and 23.8 s. The five reset runs
 also passed at seeds 3 and 4, and all of them but reset_pixel, which was not
-run there, at seed 5.
+run there, at seed 5. After the lone tiles were added to the oversize run,
+all eleven runs passed at seed 1 in the sign-off bench check of 2026-12-23
+19:02, and the oversize run passed at seeds 1 to 4. It now simulates 728.7 us
+instead of 353.7 us. Three timings on CPU 9, while the machine carried other
+work, gave 1.73 s, 2.08 s and 2.34 s, and the eleven runs of that bench check
+took 32.9 s together, four at a time on the same loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +143,13 @@ run there, at seed 5.
      - 1.83
    * - oversize
      - Noise tiles of 2,048 bytes and one of 3,548 bytes with a long tail,
-       beside short tiles and a delta tile cut halfway.
+       beside short tiles and a delta tile cut halfway. Then twelve intra
+       tiles with empty payloads, sent one at a time on the fetch frame, so
+       that each is the only tile in the chip while it is written. Each must
+       reach the framebuffer within four frames.
      -
      - pass
-     - 0.86
+     - 0.86 before the lone tiles
    * - delta
      - Delta tiles on written and untouched positions, scan-out at the panel
        timing. Figure ``delta_mpixel_s`` from the first delta packet to the
@@ -190,12 +198,15 @@ run there, at seed 5.
 Frames
 ------
 
-Two frames are used. The panel timing is the reset value of the
+Three frames are used. The panel timing is the reset value of the
 timing registers (1024 x 600, 625 lines of 26.67 us, 16.7 ms a frame). The
 small frame has H_ACTIVE 64, H_TOTAL 96, H_SYNC 72 to 80, V_ACTIVE 32,
 V_TOTAL 56, V_SYNC 40 to 42 and GUARD 12, so a line lasts 2.13 us and a frame
 119.5 us. Its line of 96 clocks is longer than the 1.7 us that a fetch of
-64 pixels needs (specification, Line fetch).
+64 pixels needs (specification, Line fetch). The fetch frame has H_ACTIVE
+192, H_TOTAL 208, H_SYNC 196 to 204, V_ACTIVE 48, V_TOTAL 51, V_SYNC 49 to 50
+and GUARD 12. Its line lasts 4.62 us, and the fetch of 192 pixels (bursts of
+128 and 64 words, about 2.05 us) takes nearly half of every active line.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +226,11 @@ V_TOTAL 56, V_SYNC 40 to 42 and GUARD 12, so a line lasts 2.13 us and a frame
    * - malformed, oversize
      - none
      - Scan-out stays off, so no tile is held.
+   * - oversize, lone tiles at the end
+     - fetch frame
+     - A lone tile's last rows must often meet a line fetch. The tiles are in
+       tile rows 4 to 18, below the frame's 51 lines, and a held tile would
+       still land within one frame (236 us).
    * - raster, reset_pixel
      - small frame
      - Several whole frames must be seen and checked.
@@ -449,9 +465,12 @@ Known weaknesses
   reset is known to be active, so a wrong sync edge in that window is missed.
 * The bench does not judge ``sdram_dropped`` after a core reset, and nothing
   checks that ``core_dropped`` is set after a host reset that cuts a packet.
-* The arbiter's write-data count (one word late on an even count) is reached
-  only when a fetch or refresh falls between the last two rows of the last
-  tile in the chip, which no run forces.
+* The lone tiles of the oversize run meet a line fetch at their last rows by
+  chance, not by design. With the arbiter's write-data count made one word
+  late on an even count, a trial of 40 lone tiles on the fetch frame stalled
+  11, 12 and 11 of them for good at seeds 1 to 3. Other frames stalled 0 to 10
+  of 40 (H_ACTIVE 160 to 1024), so the catch depends on the frame, and twelve
+  tiles are a sample, not a proof.
 
 Mutants
 -------
@@ -463,21 +482,59 @@ the other two are clear, a host reset leaves ``sdram_dropped`` and
 ``pixel_dropped`` clear, and a core reset ``core_dropped`` and
 ``pixel_dropped``. With these and the malformed additions the sign-off
 mutation check caught 25 of 30 mutants of its fixed draw (83.3%, against at
-least 85%) and 17 of 20 of its control draw. The survivors, none of which
-could be caught at the pins by the runs so far:
+least 85%) and 17 of 20 of its control draw.
+
+The lone tiles of the oversize run were then added for the arbiter's
+write-data count (mutant 4 of the fixed draw: bit 0 of ``write_committed +
+8`` stuck at 1). That count issues a write burst one word late whenever the
+words already claimed are even. A tile's last row is then held until a later
+row enters the write FIFO. When the burst before it has drained while a line
+fetch held the command slots, and no other tile is in the chip, nothing
+follows and the tile never lands. In the check the oversize run failed on it
+with ``lone tile (0,7) not in the framebuffer 943.0 us after it was queued``
+and then the watchdog. With no mutant the run passed at seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off mutation check (``--only mutants -j 4``)
+     - Before, 2026-12-23 17:30
+     - After, 2026-12-23 18:47
+   * - Fixed draw
+     - 25 of 30 (83.3%)
+     - 26 of 30 (86.7%)
+   * - Control draw
+     - 17 of 20
+     - 17 of 20
+   * - Mutant 4
+     - survived
+     - caught by oversize, seed 1
+
+The four survivors of the fixed draw, none of which can be seen at the pins:
 
 * Lane 2's length-8 compare with bit 0 of the window held at 1. The parser
-  writes that limit as a sum shifted left by 4, so it is a multiple of 16, and
-  for an even limit the mutated compare agrees with the original. No proof of
-  this across the parser and the lane finished.
-* The combiner's reference room limit one lower: a lane waits one more word
-  before its next reference request, and the specification fixes neither the
-  cycle nor the order of reference reads.
-* The arbiter's write-data count (see above).
-* Lane 2's table RAM enable held on: the extra reads are never used. Not
+  writes that limit as a sum shifted left by 4, so it is a multiple of 16 and
+  also resets to 0. For an even limit the mutated compare agrees with the
+  original for every window, so no stream can tell them apart. No proof of
+  this across the parser and the lane finished in the check.
+* The combiner's reference room limit one lower (110 instead of 111 words
+  owed). A lane waits one more word before its next reference request, which
+  moves only the cycle and order of reference reads. The specification fixes
+  neither.
+* Lane 2's table RAM enable held on. The table output register takes the RAM
+  data in every cycle, but each use of it (the symbol in the fourth cycle of
+  a code, the dictionary word two cycles after its index, the color cache
+  load) follows an enabled read at the edge before. The extra reads only
+  change the RAM output in cycles in which nothing reads it. Not proved.
+* Lane 1's clock gate held open. The enable includes the lane's busy term,
+  which covers every register that can still change (descriptors, tile
+  state, pool, tile RAM port, table RAM port and status pulses). The
+  registers that load in every cycle (the tile and table RAM output
+  registers and the cache fetch pair) load values that are stable while the
+  lane is idle. A reading of the lane's registers found none other that can
+  change while the enable is low, and no earlier run or probe found one. Not
   proved.
-* Lane 1's clock gate held open: no run or probe found a lane flop that
-  changes while the enable is low. Not proved.
 
 In the control draw the survivors are the loss of a second ``core_dropped``
 event while the bit is already set, ``tile_words`` not loaded in the parser's
