@@ -119,10 +119,13 @@ SIGNOFF_CONFIG := signoff/hamlet_fbdec.toml
 # The whole sign-off from a clean build: every stage to GDS, the views, the command and the project's own checks.
 SIGNOFF_CORES ?= 12
 
+# The project's own checks run whatever the verdict, and the target fails if the verdict or any of them fails.
 signoff: $(LAYOUT_DIR)/final.gds views
-	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES)
-	$(MAKE) check-floorplan four-state scan-shift clock-report
-	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) check-floorplan four-state scan-shift clock-report || status=1; \
+	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	exit $$status
 
 # The extra rule sets of the kit's deck, which the whole sign-off leaves out as a release does.
 signoff-extra: $(LAYOUT_DIR)/final.gds

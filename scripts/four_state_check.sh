@@ -43,7 +43,8 @@ done
 
 if [ -n "$NETLIST" ]; then
   [ -f "$NETLIST" ] || fail "missing netlist $NETLIST"
-  DESIGN=("$(realpath "$NETLIST")")
+  # A layout netlist also holds the bond pads, which have no logic.
+  DESIGN=("$(realpath "$NETLIST")" "$ROOT/tests/models/bondpad_70x70.v")
   LABEL="netlist $NETLIST"
 else
   [ -f "$RTL_DIR/hamlet_fbdec.sv" ] || fail "missing $RTL_DIR/hamlet_fbdec.sv"

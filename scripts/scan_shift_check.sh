@@ -26,7 +26,7 @@ fail() {
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 TB=$ROOT/tests/scan_shift/tb_scan_shift.sv
 TRACE=$ROOT/tests/scan_shift/trace_chains.py
-OWN_MODELS=("$ROOT/tests/scan_shift/models/bondpad_70x70.v")
+OWN_MODELS=("$ROOT/tests/models/bondpad_70x70.v")
 
 KIT_MODELS=(
   "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
