@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr {$y / $strip}]
   set along [expr {$band % 2 ? -$x : $x}]
-  lappend domain_flops([list $inverted $root]) [list $band $along $inst $root]
+  lappend domain_flops([list $inverted $root]) [list $band $along $inst $root $inverted]
 }
 
 # Falling-edge flops lead, so that every flop shifts exactly once a cycle.
@@ -125,7 +125,7 @@ foreach domain [lsort -decreasing -index 0 [lsort [array names domain_flops]]] {
   set root_name [expr {$root_driver eq "" ? [lindex $domain 1] : [[$root_driver getInst] getName]}]
   puts "Scan domain $root_name[expr {[lindex $domain 0] ? " (falling edge)" : ""}]: [llength $domain_flops($domain)] flops"
   foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $domain_flops($domain)]] {
-    lappend order [lrange $entry 2 3]
+    lappend order [lrange $entry 2 4]
   }
 }
 set flop_count [llength $order]
@@ -144,9 +144,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous [[[$block findInst [dict get $pads [lindex $scan_in_pads $chain]]] findITerm p2c] getNet]
   set previous_root ""
   set previous_flop ""
+  set previous_inverted 0
   foreach member $members {
-    lassign $member flop root
-    if {$previous_root ne "" && $root ne $previous_root} {
+    lassign $member flop root inverted
+    # A falling-edge flop already hands its bit on half a period before the
+    # next rising edge. A lockup latch there, open while the clock is high,
+    # would hold the bit for a whole cycle more.
+    if {$previous_root ne "" && $root ne $previous_root && !($previous_inverted && !$inverted)} {
       set latch [odb::dbInst_create $block $lockup scan_lockup_$lockups]
       set latch_out [odb::dbNet_create $block scan_lockup_net_$lockups]
       [$latch findITerm D] connect $previous
@@ -162,6 +166,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous [[$flop findITerm Q] getNet]
     set previous_root $root
     set previous_flop $flop
+    set previous_inverted $inverted
   }
 
   # SCAN OUTPUT

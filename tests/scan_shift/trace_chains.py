@@ -320,11 +320,16 @@ for chain in range(args.chains):
             lockup_root = clock_root(pins.get("GATE_N", pins.get("GATE")))
             if previous_root is not None and lockup_root != previous_root:
                 problems.append(f"chain {chain}: lockup latch {name} is not clocked from the flop before it")
+            if previous_root is not None and previous_root[1]:
+                problems.append(f"chain {chain}: lockup latch {name} follows a falling-edge flop and holds its bit a cycle more")
             net = pins.get("Q")
             continue
         members.append(name)
         root_here = clock_root(pins.get("CLK"))
-        if previous_root is not None and root_here != previous_root and lockup_root is None:
+        # A falling-edge flop hands its bit on half a period ahead of a rising
+        # edge, so a change from it to a rising-edge flop needs no latch.
+        falling_to_rising = previous_root is not None and previous_root[1] and not root_here[1]
+        if previous_root is not None and root_here != previous_root and lockup_root is None and not falling_to_rising:
             problems.append(f"chain {chain} changes clock tree at {name} without a lockup latch")
         previous_root = root_here
         lockup_root = None
