@@ -193,12 +193,14 @@ print(f"GDS: Activ fill {activ_area / 1e6:.3f} mm2, GatPoly fill {gatpoly_area /
 # another is dropped whole (r08, with a width of 0.4 um, had 957,000 places
 # under MxFil.a1 and MxFil.b). Metal2 has the least free space and takes the
 # densest grid. The upper layers are sparser, since Metal4 and Metal5 with a
-# dense grid went past the 60% global maximum (Mx.k).
+# dense grid went past the 60% global maximum (Mx.k). Metal5 pieces of 2 um
+# at a 4 um pitch cover at most 25%, and four windows over the table RAMs,
+# where Metal5 carries little else, came out under the 25% of MxFil.h.
 metal_fill_layers = [      # layer, name, piece and gap in um, the piece under the 5 um of MxFil.a2
     (10, "Metal2", 4.0, 0.5),
     (30, "Metal3", 3.0, 1.0),
     (50, "Metal4", 2.5, 1.5),
-    (67, "Metal5", 2.0, 2.0),
+    (67, "Metal5", 2.5, 1.5),
 ]
 metal_fill_space = 0.5             # above the 0.42 of MxFil.c
 metal_fill_min_width = 1.0         # MxFil.a1
