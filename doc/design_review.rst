@@ -277,7 +277,7 @@ reviewed by anyone outside the design.
        scan outputs enter ahead of the DDR muxes, and the chain has 13 cells.
      - sign-off timing of the display outputs; workload, raster and
        reset_pixel for the pixel order
-     - open: setup at the fast corner misses by 0.16 ns (run r08, from
-       -1.15 ns in r07), because the pad's faster falling edge and the
-       chain's spread leave no cell count that fits both corners; the
-       testbench runs pass
+     - open: setup at the fast corner misses by 0.21 ns (run r09; 0.16 ns
+       in r08, from -1.15 ns in r07), because the pad's faster falling edge
+       and the chain's spread leave no cell count that fits both corners;
+       the testbench runs pass

@@ -100,7 +100,18 @@ otherwise. Area is the standard cell area without macros and pads.
      - see record
      - 79,900 without fill
      - not taken
+   * - r09 whole sign-off from a clean build
+     - layout of e00ff2f, sign-off at 3e14e2a
+     - sign-off
+     - -0.21 (fast display outputs); func slow met (+0.27)
+     - -0.63 fast, display outputs
+     - shift met, func met (+0.088)
+     - 0
+     - 4 windows (M5Fil.h)
+     - 79,900 without fill
+     - 1.42
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
-r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst.
+r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
+r09_clean_signoff.rst.
