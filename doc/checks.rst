@@ -33,7 +33,8 @@ netlist or the result line is missing.
        in the stopped stream, disabled scan-out and 100 us SDRAM
        initialization that follow ``rst_n``, so the same values apply.
      - ``make four-state`` for the RTL, ``make four-state
-       CHECK_NETLIST=FILE`` for a netlist
+       CHECK_NETLIST=FILE`` for a netlist (a layout netlist also reads the
+       empty bond pad model in ``tests/models``)
      - An RTL copy with the reset of ``host_ready_reg`` removed
        (``tests/four_state/make_reset_mutant.py``): ``MISS in reset:
        host_ready is x at 21.000 ns, must be 0``, exit 1. A netlist
@@ -48,8 +49,9 @@ netlist or the result line is missing.
        latches allowed) and fails on a fork, a loop, a chain that does not
        reach ``disp_data[c]``, a scan flop outside the chains, a plain flop
        other than a synchronizer first stage, an SCE pin off ``scan_en``, a
-       change of clock tree without a lockup latch, or a chain count other
-       than four. The lengths it finds are compared with the placement
+       change of clock tree without a lockup latch (a change from a
+       falling-edge to a rising-edge flop needs none), a lockup latch after
+       a falling-edge flop, or a chain count other than four. The lengths it finds are compared with the placement
        log's chain report where there is one. The bench then sets
        ``test_mode``, ``scan_en`` and ``rst_n`` high, runs ``clk_core`` at
        20 MHz and shifts 16 bits of a walking one, their inverse and then
@@ -68,7 +70,12 @@ netlist or the result line is missing.
        The synthesized netlist with every flop swapped and stitched into
        four chains, and one lockup latch bypassed by hand: ``chain 3
        changes clock tree at u_clocks.u_reset_host.sync_stage2_reg$_DFF_PN0_
-       without a lockup latch``, exit 1.
+       without a lockup latch``, exit 1. The placed netlist of run r09,
+       whose chain 0 had a lockup latch after the display's falling-edge
+       flops: first ``chain 0: 3304 flops, 257 bits compared, 113
+       mismatches`` in the bench, and with the latch rule ``chain 0: lockup
+       latch scan_lockup_0 follows a falling-edge flop and holds its bit a
+       cycle more``, exit 1.
 
 Limits
 ======
