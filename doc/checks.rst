@@ -97,6 +97,12 @@ Limits
   bits on these models; ours shifted two flops correctly behind 8 and 40
   buffers of clock skew, and the bench relies on that.
 * Capture is not simulated, and no fault coverage is measured.
+* The floorplan check in CI (``make check-floorplan``) holds the placed
+  chains to the same rules on lockup latches. It failed on the first
+  placement after the stitching change, which then had no latch after the
+  falling-edge flops, and was corrected. Its rule against a latch after a
+  falling-edge flop has not been seen to fail: it reads only a placed DEF,
+  and the r09 placement was not kept.
 * The tracer recognizes buffers, inverters and delay cells by their
   ``sg13g2_buf``, ``sg13g2_inv`` and ``sg13g2_dlygate`` names, and the
   synchronizer first stages by ``sync_stage1`` in the instance name.

@@ -316,20 +316,23 @@ proc driver_root {net} {
   }
   set ::root_of($start) [trace_root $net]
 }
+# The root net of a clock pin and whether the way there inverts.
 proc trace_root {net} {
+  set inverted 0
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver eq ""} { return [$net getName] }
+    if {$driver eq ""} { return [list [$net getName] $inverted] }
     set name [[[$driver getInst] getMaster] getName]
     if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
+      set inverted [expr {$inverted ^ [string match sg13g2_inv_* $name]}]
       set net [[[$driver getInst] findITerm A] getNet]
     } elseif {$name in [list $::clock_gate_master sg13g2_lgcp_1]} {
       set net [[[$driver getInst] findITerm CLK] getNet]
     } else {
-      return [$net getName]
+      return [list [$net getName] $inverted]
     }
   }
 }
@@ -360,8 +363,14 @@ for {set chain 0} {$chain < $spec_chains} {incr chain} {
     if {[llength $flops] == 0} { break }
     set flop [lindex $flops 0]
     set root [driver_root [[$flop findITerm CLK] getNet]]
-    if {$last_root ne "" && $root ne $last_root && !$latched} {
-      lappend problems "chain $chain crosses from $last_root to $root without a lockup latch at [$flop getName]"
+    # A falling-edge flop hands its bit on half a period ahead of a rising
+    # edge, so a change from it to a rising-edge flop needs no latch.
+    set falling_to_rising [expr {$last_root ne "" && [lindex $last_root 1] && ![lindex $root 1]}]
+    if {$last_root ne "" && $root ne $last_root && !$latched && !$falling_to_rising} {
+      lappend problems "chain $chain crosses from [lindex $last_root 0] to [lindex $root 0] without a lockup latch at [$flop getName]"
+    }
+    if {$latched && $last_root ne "" && [lindex $last_root 1]} {
+      lappend problems "chain $chain has a lockup latch after a falling-edge flop at [$flop getName]"
     }
     foreach pattern $scan_exclude_patterns {
       if {[string match $pattern [$flop getName]]} { lappend problems "synchronizer first stage [$flop getName] in chain $chain" }
@@ -407,7 +416,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $scan_masters} {
     incr scan_flops
     set enable [[$inst findITerm SCE] getNet]
-    if {$enable eq "NULL" || [driver_root $enable] ne [$enable_root getName]} { incr open_enables }
+    if {$enable eq "NULL" || [lindex [driver_root $enable] 0] ne [$enable_root getName]} { incr open_enables }
   }
 }
 if {$open_enables > 0} { lappend problems "$open_enables scan enables not fed from $scan_enable_pad" }
@@ -428,7 +437,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_master} {
     incr gates
     set enable [[$inst findITerm SCE] getNet]
-    if {$enable eq "NULL" || [driver_root $enable] ne [$test_root getName]} { incr gate_problems }
+    if {$enable eq "NULL" || [lindex [driver_root $enable] 0] ne [$test_root getName]} { incr gate_problems }
   }
 }
 report clock_gate_test [expr {$gate_problems == 0}] "$gates clock gates, $gate_problems with the test enable off test_mode"
