@@ -47,6 +47,11 @@ set placed [get_cells -hierarchical -filter "ref_name =~ sg13g2_* || ref_name =~
 set_dont_touch $placed
 puts "dont_touch on [llength $placed] placed cells"
 
+# The ECO for saturating deltas adds a clamp behind each delta channel: its inputs and results stay whole nets.
+set eco_nets [get_nets -hierarchical {u_lane*u_decode.delta_pixel* u_lane*u_decode.reference_pixel* u_lane*u_decode.delta_red* u_lane*u_decode.delta_green* u_lane*u_decode.delta_blue*}]
+set_dont_touch $eco_nets
+puts "dont_touch on [llength $eco_nets] nets for the ECO"
+
 read_sdc constraints/func.sdc
 
 # The read capture flops take sdram_dq straight from the pads, and only the layout gives them the late clock leaf
