@@ -21,11 +21,13 @@ SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 8
 SYNTH_NETLIST := $(SYNTH_DIR)/hamlet_fbdec.v
 
+# $(call synthesize,FOLDER,RTL FILES) writes FOLDER/hamlet_fbdec.v; the ECO synthesizes its patched copy this way.
+synthesize = mkdir -p $(1); \
+	printf '%s\n' $(2) > $(1)/rtl_files.txt; \
+	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(1)/rtl_files.txt $(SYNTH_THREADS) 2> $(1)/synth.log
+
 $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/board.tcl $(RTL_FILES)
-	mkdir -p $(SYNTH_DIR)
-	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl_files.txt
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl_files.txt $(SYNTH_THREADS) \
-		2> $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 .PHONY: synth synth-units
 synth: $(SYNTH_NETLIST)
