@@ -66,9 +66,15 @@ $(LAYOUT_DIR)/8_route.sig: $(LAYOUT_DIR)/7_cts.sig flow/route.tcl FORCE
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.sig $(LAYOUT_DIR)/7_cts.odb
 	$(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1
 
-$(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/8_route.sig flow/finish.tcl FORCE
+# The last setup misses are repaired on the extracted routes, and only the changed nets are routed again.
+$(LAYOUT_DIR)/8_fix.sig: $(LAYOUT_DIR)/8_route.sig flow/route_fix.tcl FORCE
 	@$(SIGN)
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sig $(LAYOUT_DIR)/8_route.odb
+$(LAYOUT_DIR)/8_fix.odb: $(LAYOUT_DIR)/8_fix.sig $(LAYOUT_DIR)/8_route.odb
+	$(PNR_RUN) flow/route_fix.tcl > $(LAYOUT_DIR)/route_fix.log 2>&1
+
+$(LAYOUT_DIR)/final.sig: $(LAYOUT_DIR)/8_fix.sig flow/finish.tcl FORCE
+	@$(SIGN)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sig $(LAYOUT_DIR)/8_fix.odb
 	$(PNR_RUN) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1
 
 $(LAYOUT_DIR)/gds.sig: $(LAYOUT_DIR)/final.sig flow/gds.py FORCE

@@ -11,7 +11,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $layout_dir/8_route.odb
+# The ECO names its own routed database.
+set routed_db [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$layout_dir/8_fix.odb"}]
+read_db $routed_db
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_extraction_rules_file $rc_rules

@@ -3,7 +3,7 @@ set_thread_count $thread_count
 
 # REPORT SETTINGS
 
-set report_db [expr {[info exists ::env(CLOCK_REPORT_DB)] ? $::env(CLOCK_REPORT_DB) : "$layout_dir/8_route.odb"}]
+set report_db [expr {[info exists ::env(CLOCK_REPORT_DB)] ? $::env(CLOCK_REPORT_DB) : "$layout_dir/final.odb"}]
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set report_clocks {clk_core clk_sdram clk_pixel clk_host clk_ring}
 set corner_suffix(slow) {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
