@@ -85,11 +85,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sig $(LAYOUT_DIR)/final.odb
 # HAND-OFF VIEWS
 # LEF, Liberty for each corner (one session a corner), SPEF, netlist and SDC.
 VIEW_CORNERS := slow typ fast
+write_views = for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner LAYOUT_DIR=$(1) $(PNR_RUN) flow/views.tcl > $(1)/views_$$corner.log 2>&1 || exit 1; \
+	done; \
+	touch $(1)/views/done
 $(LAYOUT_DIR)/views/done: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	touch $@
+	$(call write_views,$(LAYOUT_DIR))
 
 .PHONY: floorplan place cts route gds views picture check-floorplan clock-report
 cts: $(LAYOUT_DIR)/7_cts.odb
@@ -117,20 +118,86 @@ four-state:
 scan-shift: $(LAYOUT_DIR)/6_place.odb
 	SIM_SCAN='$(SIM_SCAN)' scripts/scan_shift_check.sh --netlist $(or $(CHECK_NETLIST),$(LAYOUT_DIR)/6_place.v)
 
+# ECO: SATURATING DELTAS
+# The signed-off RTL, scripts and database stay as they are. The patch in eco/ is applied to a copy of the RTL,
+# testbench and interface notes, the copy is synthesized for the equivalence checks, and flow/eco.tcl makes the
+# change on the signed-off routed database. The finish, GDS and view steps then run on the ECO's folder.
+ECO_DIR := build/eco
+ECO_PATCH := eco/saturating_deltas.patch
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+
+$(ECO_DIR)/src.sig: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) doc/interface.rst design.json FORCE
+	@$(SIGN)
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sig
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src/doc
+	cp -r rtl tb $(ECO_DIR)/src/
+	cp doc/interface.rst $(ECO_DIR)/src/doc/
+	patch -s -d $(ECO_DIR)/src -p1 < $(ECO_PATCH)
+	sed -e 's|"rtl/|"$(ECO_DIR)/src/rtl/|' -e 's|"tb/|"$(ECO_DIR)/src/tb/|' design.json > $@
+
+$(ECO_DIR)/synth/hamlet_fbdec.v: $(ECO_DIR)/design.json tools/synth.tcl constraints/func.sdc constraints/board.tcl
+	$(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL_FILES))
+
+$(ECO_LAYOUT)/9_eco.sig: $(LAYOUT_DIR)/final.sig flow/eco.tcl FORCE
+	@$(SIGN)
+$(ECO_LAYOUT)/9_eco.odb: $(ECO_LAYOUT)/9_eco.sig $(LAYOUT_DIR)/final.odb
+	ECO_START=$(LAYOUT_DIR)/final.odb LAYOUT_DIR=$(ECO_LAYOUT) $(PNR_RUN) flow/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1
+
+$(ECO_LAYOUT)/final.sig: $(ECO_LAYOUT)/9_eco.sig flow/finish.tcl FORCE
+	@$(SIGN)
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.sig $(ECO_LAYOUT)/9_eco.odb
+	FINISH_INPUT=$(ECO_LAYOUT)/9_eco.odb LAYOUT_DIR=$(ECO_LAYOUT) $(PNR_RUN) flow/finish.tcl > $(ECO_LAYOUT)/finish.log 2>&1
+
+$(ECO_LAYOUT)/gds.sig: $(ECO_LAYOUT)/final.sig flow/gds.py FORCE
+	@$(SIGN)
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.sig $(ECO_LAYOUT)/final.odb
+	LAYOUT_DIR=$(ECO_LAYOUT) $(PYTHON_EXE) flow/gds.py > $(ECO_LAYOUT)/gds.log 2>&1
+
+$(ECO_LAYOUT)/views/done: $(ECO_LAYOUT)/final.odb flow/views.tcl
+	$(call write_views,$(ECO_LAYOUT))
+
+.PHONY: eco eco-source eco-views check-eco
+eco-source: $(ECO_DIR)/design.json
+eco: $(ECO_LAYOUT)/final.gds $(ECO_DIR)/synth/hamlet_fbdec.v
+eco-views: $(ECO_LAYOUT)/views/done
+
+# Added and changed instances against the whole design, from the two routed databases.
+check-eco: $(ECO_LAYOUT)/final.odb
+	python3 scripts/check_eco.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
+
 # SIGN-OFF
 
 SIGNOFF_CONFIG := signoff/hamlet_fbdec.toml
 
-.PHONY: signoff signoff-extra signoff-quick signoff-early
-# The whole sign-off from a clean build: every stage to GDS, the views, the command and the project's own checks.
+.PHONY: signoff signoff-frozen signoff-eco signoff-extra signoff-quick signoff-early
+# The whole sign-off from a clean build: every stage to GDS, the views, the command and the project's own checks,
+# for the signed-off design and then for its ECO, one after the other.
 SIGNOFF_CORES ?= 12
 
 # The project's own checks run whatever the verdict, and the target fails if the verdict or any of them fails.
-signoff: $(LAYOUT_DIR)/final.gds views
+signoff:
+	status=0; \
+	$(MAKE) signoff-frozen || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen: $(LAYOUT_DIR)/final.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) check-floorplan four-state scan-shift clock-report || status=1; \
 	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	exit $$status
+
+# The ECO's own checks: the instance count against the start layout, the chains and the four-state run on its
+# netlist, and the clock report of its database.
+signoff-eco: eco eco-views
+	status=0; \
+	signoff run signoff/hamlet_fbdec_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) check-eco || status=1; \
+	$(MAKE) scan-shift four-state CHECK_NETLIST=$(ECO_LAYOUT)/final.v || status=1; \
+	LAYOUT_DIR=$(ECO_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl || status=1; \
 	exit $$status
 
 # The extra rule sets of the kit's deck, which the whole sign-off leaves out as a release does.

@@ -6,7 +6,8 @@ Besides sign-off, we run two checks of our own in the simulator. The first
 starts the whole chip from unknown state and checks that a reset leaves every
 control output defined and quiet. The second shifts a pattern through the four
 scan chains of the placed netlist, since sign-off does not trace the chains.
-Both use the PDK's cell, IO and SRAM models where they are installed.
+Both use the PDK's cell, IO and SRAM models where they are installed. A third
+counts what the ECO changed in the layout.
 
 Each script exits non-zero on any miss, and also when a tool, a model, the
 netlist or the result line is missing.
@@ -76,6 +77,21 @@ netlist or the result line is missing.
        mismatches`` in the bench, and with the latch rule ``chain 0: lockup
        latch scan_lockup_0 follows a falling-edge flop and holds its bit a
        cycle more``, exit 1.
+
+   * - ECO instance count (``scripts/check_eco.py``)
+     - Reads the COMPONENTS and NETS sections of the signed-off DEF and of
+       the ECO's DEF, filler cells aside, and counts the instances that were
+       added, removed, moved, resized or connected to other nets. It fails
+       when a cell of the start layout moved or went, and when the changed
+       instances reach 1% of the start layout's. An unparsed component or
+       net, or a DEF without components, fails too.
+     - ``make check-eco``, also run by ``make signoff-eco``
+     - The ECO DEF with one cell moved by a site: ``moved: 1 (first:
+       _052920_)``, ``FAIL: cells of the start layout were moved or
+       removed``, exit 1. The ECO DEF with 900 ``sg13g2_buf_1`` cells
+       renamed to ``sg13g2_buf_2``: ``changed: 1092, 1.370% against the
+       limit of 1.0%``, ``FAIL: the ECO changed too many instances``, exit
+       1.
 
 Limits
 ======

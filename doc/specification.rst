@@ -905,12 +905,40 @@ ECO
 
 After sign-off the driver moves to saturating deltas. Every lane then clamps
 each channel of a delta pixel at 0 and at its maximum (31, 63, 31) instead
-of wrapping. The change is confined to the ``delta_channel`` modules. A
-clamp needs a carry and sign test and a forcing gate per bit, about 10
-instances per channel, about 120 instances at LANES = 4 against the limit
-of 1% (315). The ECO is made on the signed-off database with the outline,
-pads, macros and the placement of unchanged cells kept. It is proved
-equivalent to the patched RTL and meets all limits of this specification.
+of wrapping. The change is confined to the ``delta_channel`` modules, and it
+comes in as the patch in eco/, which make applies to a copy of the RTL, the
+testbench and the interface notes. The frozen RTL, scripts and database stay
+as they are.
+
+A channel can rise above its maximum only when its delta is positive and the
+reference's top bit is set, and fall below zero only when the delta is
+negative and the reference's top bit is clear. The wrapped sum's top bit then
+tells whether it did. The ECO therefore keeps the wrapped adder and adds,
+behind each channel, two gates for these two conditions and a mux per bit
+that the sum's top bit selects:
+
+* top bit: the sum's top bit selects between "may rise" and "may not fall";
+* other bits: the sum's top bit selects between the bit OR "may rise" and the
+  bit AND "may not fall".
+
+The sum's top bit comes last out of the adder, so it drives only mux selects.
+Synthesis keeps the delta channels' inputs and results as whole nets, so that
+the ECO script finds them by name in the flat netlist. At LANES = 3 the ECO
+adds 144 cells (two gates and 5, 6 or 5 muxes a channel, and an OR and an AND
+for every bit below the top) and moves 48 load pins, one for each result bit,
+to the clamped nets. That is 192 changed instances, 0.24% of the 79,720 in
+the signed-off layout without filler cells, against the limit of 1%.
+
+The script (flow/eco.tcl) works on the signed-off routed database. It
+removes the filler cells, adds the clamp cells at the mean position of the
+pins they join, legalizes them with every other cell locked, routes again
+only the nets that lost or gained a pin, and puts filler cells back. The
+finish, GDS and view steps then run as for the frozen design. The ECO has its
+own sign-off configuration with the same limits and a frozen table that
+keeps ports, pins, pin order, outline, clock tree and the placement of every
+cell but the filler cells. The patched RTL is synthesized again for the
+equivalence checks. A short script counts the instances that the ECO added,
+removed, moved, resized or reconnected against the start layout.
 
 
 Sizing

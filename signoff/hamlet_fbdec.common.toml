@@ -1,15 +1,5 @@
 include = "signoff/hamlet_fbdec.limits.toml"
-design = "design.json"
 patience = 4
-
-# CI names the placed DEF for its rtl check: -D layout_def=build/layout/6_place.def
-[vars]
-layout_def = "build/layout/final.def"
-
-[files]
-synth = "build/synth/hamlet_fbdec.v"
-def = "$layout_def"
-gds = "build/layout/final.gds"
 
 # VIEWS
 # The layout is made with the PDK's own technology, cell and IO LEFs (their via rules and pad sites), and the

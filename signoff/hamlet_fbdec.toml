@@ -1,5 +1,15 @@
 include = "signoff/hamlet_fbdec.common.toml"
 name = "hamlet_fbdec"
+design = "design.json"
+
+# CI names the placed DEF for its rtl check: -D layout_def=build/layout/6_place.def
+[vars]
+layout_def = "build/layout/final.def"
+
+[files]
+synth = "build/synth/hamlet_fbdec.v"
+def = "$layout_def"
+gds = "build/layout/final.gds"
 
 # The extra rule sets of the kit's deck are left out, as at a release of a design over 10,000 cells. On this die the
 # front-end set alone ran for over two hours on one thread; signoff/hamlet_fbdec_extra.toml runs them on their own.
