@@ -16,10 +16,9 @@ gds = "build/eco/layout/final.gds"
 [decks]
 extra_rules = false
 
-# Outline, pads, macros, clock tree and the placement of every cell of the signed-off layout stay. Filler cells are
-# taken out where the clamp cells go and placed again in the gaps left, so they alone may move or go.
+# Outline, pads, macros, clock tree and the placement of every cell of the signed-off layout stay. The filler cells,
+# which the ECO takes out and places again around the clamp cells, are not compared.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells carry no logic and are placed again around the clamp cells"
+reason = "the saturating-delta ECO adds cells only, on the signed-off database"
