@@ -107,3 +107,9 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 SIM_FOURSTATE ?= $(POPPY) sim --threads 2 -f
 SIM_SCAN ?= $(POPPY) sim --threads 2 -f
 CHECK_NETLIST ?=
+
+# The ECO's layout netlist against the netlist synthesized from the patched RTL, by the same job.
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_DIR)/synth/hamlet_fbdec.v $(ECO_LAYOUT)/final.odb
+	$(MAKE) equivalence-layout SYNTH_NETLIST=$(ECO_DIR)/synth/hamlet_fbdec.v EQ_LAYOUT_NETLIST=$(ECO_LAYOUT)/final.v \
+		EQ_LAYOUT_DIR=build/eqcheck_eco
