@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 LAYOUT_DIR ?= build/layout
+ECO_DIR := build/eco
+ECO_LAYOUT := $(ECO_DIR)/layout
 LAYOUT_THREADS ?= 8
 PYTHON_EXE ?= python3
 export LAYOUT_DIR LAYOUT_THREADS
@@ -122,9 +124,7 @@ scan-shift: $(LAYOUT_DIR)/6_place.odb
 # The signed-off RTL, scripts and database stay as they are. The patch in eco/ is applied to a copy of the RTL,
 # testbench and interface notes, the copy is synthesized for the equivalence checks, and flow/eco.tcl makes the
 # change on the signed-off routed database. The finish, GDS and view steps then run on the ECO's folder.
-ECO_DIR := build/eco
 ECO_PATCH := eco/saturating_deltas.patch
-ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_RTL_FILES = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
 
 $(ECO_DIR)/src.sig: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) doc/interface.rst design.json FORCE
@@ -190,12 +190,12 @@ signoff-frozen: $(LAYOUT_DIR)/final.gds views
 	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
 
-# The ECO's own checks: the instance count against the start layout, the chains and the four-state run on its
-# netlist, and the clock report of its database.
+# The ECO's own checks: the instance count against the start layout, the proof of its netlist against the one
+# synthesized from the patched RTL, the chains and the four-state run on its netlist, and its clock report.
 signoff-eco: eco eco-views
 	status=0; \
 	signoff run signoff/hamlet_fbdec_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) check-eco || status=1; \
+	$(MAKE) check-eco equivalence-eco || status=1; \
 	$(MAKE) scan-shift four-state CHECK_NETLIST=$(ECO_LAYOUT)/final.v || status=1; \
 	LAYOUT_DIR=$(ECO_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl || status=1; \
 	exit $$status
