@@ -541,3 +541,17 @@ event while the bit is already set, ``tile_words`` not loaded in the parser's
 check state (only the lane choice and waiting time change), and ``phy_dq``
 loaded in every cycle (the output enable loads with it, so the pads never
 drive a changed value).
+
+ECO
+===
+
+The saturating-delta ECO patches the testbench with the RTL: the reference
+model and the stream builder both clamp each channel of a delta pixel at 0
+and at its maximum, since the builder tracks the color cache from the pixels
+it means to code. The patched bench passed all eleven runs on the patched RTL
+(sign-off bench check of the ECO configuration, 18 of 18 items, 46 s). With
+the unpatched ``delta_channel`` put back into the patched copy, 8 of the 11
+runs failed, among them delta (``tile (9,2) pixel (19,0) is 00004abd in
+SDRAM, model 00004aa0``), dispatch, malformed and the panel checks of raster
+and reset_pixel. The ECO's whole sign-off run repeats the bench on both of its
+netlists and draws mutants from the patched RTL (runs/).
