@@ -111,7 +111,18 @@ otherwise. Area is the standard cell area without macros and pads.
      - 79,900 without fill
      - 1.42
 
+   * - r10 layout with the ECO's kept nets
+     - 60bfe14
+     - finish and GDS; slack, electrical and clocks checks only
+     - -0.69 (clk_core, lane 2 table RAM address); met after the route fix trial
+     - -2.21 slow before the fix
+     - not taken; +0.061 after the fix trial
+     - 0
+     - 0 router markers
+     - 79,720 without fill
+     - not taken
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
-r09_clean_signoff.rst.
+r09_clean_signoff.rst, r10_route_fix.rst.
