@@ -213,6 +213,7 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 # CONTINUOUS INTEGRATION
 
 .PHONY: ci
+# The ECO's patched RTL and testbench are built and run too, so that the patch keeps applying.
 # The placed netlist is proved equal to the RTL by the sign-off command's rtl check, and equal to the synthesized
 # netlist by the equivalence tool. The equivalence tool's own proof of the synthesized netlist against the RTL
 # (make equivalence) ends undecided on the lanes' table RAM address logic, and stays an open item.
@@ -224,3 +225,5 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/signoff/early
 	$(MAKE) check-floorplan
 	$(MAKE) four-state
+	$(MAKE) eco-source
+	signoff run signoff/hamlet_fbdec_eco.toml --only design,bench --out build/signoff/ci-eco
