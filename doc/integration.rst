@@ -74,5 +74,12 @@ What is not signed off
 ======================
 
 The design is not signed off. The open items, each with its figure, are in
-signoff/pending, and the README lists them. The ECO (saturating deltas) has
-not started.
+signoff/pending, and the README lists them.
+
+Two databases are handed over. The frozen one is built by ``make gds views``
+into build/layout. The ECO one (saturating deltas, specification section ECO)
+is made from it by ``make eco eco-views`` into build/eco/layout, with its
+netlist, GDS, LEF, Liberty, SPEF and SDC in the same places. Its pins, pads,
+macros, clock tree and the placement of every cell are those of the frozen
+database, so the views differ only inside the lanes' delta logic. It keeps
+the same open items.
