@@ -122,7 +122,18 @@ otherwise. Area is the standard cell area without macros and pads.
      - 79,720 without fill
      - not taken
 
+   * - r11 whole sign-off from a clean build
+     - 407ee14
+     - sign-off
+     - -0.12 (fast display outputs); func slow met (+0.405)
+     - -0.37 fast, display outputs
+     - shift met, func met (+0.061)
+     - 0
+     - clean (standard rule sets)
+     - 80,449 without fill
+     - 1.44
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
-r09_clean_signoff.rst, r10_route_fix.rst.
+r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst.

@@ -10,18 +10,18 @@ hamlet_fbdec,bench_mpixel_s,28.68
 hamlet_fbdec,bench_mpixel_s_per_lane,9.561
 hamlet_fbdec,bench_refresh_count,24
 hamlet_fbdec,bench_refresh_longest_gap,1060
-hamlet_fbdec,cell_area_um2,1.42312e+06
-hamlet_fbdec,core_area_um2,4.41252e+06
+hamlet_fbdec,cell_area_um2,1.43599e+06
+hamlet_fbdec,core_area_um2,4.41454e+06
 hamlet_fbdec,decode_mpixel_s_per_lane,9.56
 hamlet_fbdec,die_area_um2,7.9524e+06
-hamlet_fbdec,excepted_endpoints,94242
+hamlet_fbdec,excepted_endpoints,94241
 hamlet_fbdec,exceptions,18
-hamlet_fbdec,hold_slack_ns,0.08771
+hamlet_fbdec,hold_slack_ns,0.0613
 hamlet_fbdec,max_delays_ns,111.75
 hamlet_fbdec,multicycles,0
 hamlet_fbdec,period_ns,8.695
-hamlet_fbdec,power_mw,105.271
-hamlet_fbdec,setup_slack_ns,-0.808029
-hamlet_fbdec,synth_cells,65795
-hamlet_fbdec,timed_endpoints,80718
-hamlet_fbdec,wire_length_um,5.11379e+06
+hamlet_fbdec,power_mw,106.001
+hamlet_fbdec,setup_slack_ns,-0.979963
+hamlet_fbdec,synth_cells,65868
+hamlet_fbdec,timed_endpoints,80717
+hamlet_fbdec,wire_length_um,4.9582e+06
