@@ -91,11 +91,6 @@ set_multicycle_path 0 -setup -fall_from [get_ports clk_pixel] -fall_to [get_cloc
 set_false_path -from [get_cells u_scanout.u_display.high_*_reg*] -fall_to [get_clocks disp_clk]
 set_false_path -from [get_cells u_scanout.u_display.low_*_reg*] -rise_to [get_clocks disp_clk]
 
-# clock_on_reg has its data input tied high, so it rises once, at the first clk_pixel edge after the pixel reset
-# ends, and stays high until the next reset. The timer's clock gating check between it and the delayed clock at
-# the disp_clk mux, its only load, therefore never sees a change while the clock runs.
-set_false_path -from [get_cells u_scanout.u_display.clock_on_reg*] -to [get_clocks clk_pixel]
-
 # The panel's setup and hold at both disp_clk edges are checked above at every corner, from the clock source
 # through the selects on one side and through the delay line on the other, so the delay line needs no bound of
 # its own.

@@ -244,12 +244,13 @@ Exceptions
        so its value is sampled only at the rising ``disp_clk`` edge, and the
        mirror image for the low half. The register is loaded at the edge that
        turns its mux input away.
-   * - ``set_false_path`` from ``clock_on_reg`` to ``clk_pixel`` (its only
-       load is the ``disp_clk`` mux)
-     - func
-     - the flop's data input is tied high, so it rises once after the pixel
-       reset ends and then holds. The clock gating check that the timer
-       infers at the mux never sees a change while the clock runs.
+
+A false path from ``clock_on_reg`` to ``clk_pixel`` stood here until run
+r11, for the clock gating check that the layout's timer infers at the
+``disp_clk`` mux. The sign-off timer found no path for it on the r11 layout,
+so it was taken out. The layout's timer meets that check by 28.1 ns at the
+slow corner without it, and the register's data input is tied high, so it
+rises once after the pixel reset and then holds.
 
 The SDRAM read capture registers in ``u_sdram_phy`` are clocked from a late
 leaf of the ``clk_sdram`` tree. This is not an SDC exception, and the sign-off
