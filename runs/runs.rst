@@ -133,7 +133,18 @@ otherwise. Area is the standard cell area without macros and pads.
      - 80,449 without fill
      - 1.44
 
+   * - r12 ECO, whole sign-off (second half of r11's make signoff)
+     - 407ee14, on r11's routed database
+     - sign-off
+     - -0.12 (fast display outputs); func slow met (+0.032)
+     - -0.37 fast, display outputs
+     - shift met, func met (+0.061)
+     - 0
+     - clean (standard rule sets)
+     - 80,593 without fill (144 added)
+     - 1.44
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
-r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst.
+r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst, r12_eco_signoff.rst.
