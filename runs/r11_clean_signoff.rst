@@ -55,9 +55,9 @@ check at the ``disp_clk`` mux. The layout's own timer still times that
 check (met by 28.1 ns at slow without the exception), the sign-off timer
 finds no path for it. It matched in r09, before the scan stitching changed
 the chain around that register; this was not traced further. The row went
-into signoff/pending after the run, for the ECO run and the next layout.
-Removing the exception changes an input of every layout stage, so it waits
-for the next layout.
+into signoff/pending after the run, in time for the ECO run (r12). The
+exception was then taken out of the constraints, since it also failed CI's
+early run, and the row left the list.
 
 The project's own checks all passed: the floorplan check (utilization 53.0%,
 keep-out clean, 21 pads a side, macros in their bands and orientations, no
