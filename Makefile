@@ -25,7 +25,7 @@ FORCE:
 
 # LAYOUT STAGES
 
-FLOW_COMMON := flow/settings.tcl constraints/func.sdc constraints/board.tcl
+FLOW_COMMON := flow/settings.tcl constraints/layout.sdc constraints/func.sdc constraints/board.tcl
 
 $(LAYOUT_DIR)/1_floorplan.sig: $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) FORCE
 	@$(SIGN)

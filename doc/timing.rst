@@ -245,12 +245,16 @@ Exceptions
        mirror image for the low half. The register is loaded at the edge that
        turns its mux input away.
 
-A false path from ``clock_on_reg`` to ``clk_pixel`` stood here until run
-r11, for the clock gating check that the layout's timer infers at the
-``disp_clk`` mux. The sign-off timer found no path for it on the r11 layout,
-so it was taken out. The layout's timer meets that check by 28.1 ns at the
-slow corner without it, and the register's data input is tied high, so it
-rises once after the pixel reset and then holds.
+The layout's timer infers a clock gating check at the ``disp_clk`` mux
+between ``clock_on_reg`` and the delayed clock, and the sign-off timer does
+not. A false path from ``clock_on_reg`` to ``clk_pixel`` for that check
+therefore stands in constraints/layout.sdc, which the layout stages read
+together with the sign-off constraints. Until run r11 it stood in the
+sign-off constraints, where the sign-off timer found no path for it. Its
+setup side is met by 28.1 ns at the slow corner, and its hold side reads
+about -20 ns, since the register changes right after the clock edge. The
+register's data input is tied high, so it rises once after the pixel reset
+and then holds, and the check never sees a change while the clock runs.
 
 The SDRAM read capture registers in ``u_sdram_phy`` are clocked from a late
 leaf of the ``clk_sdram`` tree. This is not an SDC exception, and the sign-off

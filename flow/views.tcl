@@ -47,7 +47,8 @@ proc without_driving_cells {file} {
 }
 set view_sdc $view_dir/hamlet_fbdec_views.sdc
 set channel [open $view_sdc w]
-puts $channel [join [without_driving_cells $sdc_file] \n]
+# The views carry the sign-off constraints, not the layout's own.
+puts $channel [join [without_driving_cells constraints/func.sdc] \n]
 close $channel
 set ::clock_tree_built 1
 read_sdc $view_sdc
