@@ -56,8 +56,12 @@ check (met by 28.1 ns at slow without the exception), the sign-off timer
 finds no path for it. It matched in r09, before the scan stitching changed
 the chain around that register; this was not traced further. The row went
 into signoff/pending after the run, in time for the ECO run (r12). The
-exception was then taken out of the constraints, since it also failed CI's
-early run, and the row left the list.
+exception then failed CI's early run too. Taken out of the constraints
+altogether, it left the layout's timer a gating check whose hold side read
+about -20 ns, and the layout changed. It therefore moved to a layout-only
+constraints file (constraints/layout.sdc), and the row left the list. With
+that file the layout of commit d8bbba4, rebuilt at 8 threads, has a final
+DEF equal to this run's.
 
 The project's own checks all passed: the floorplan check (utilization 53.0%,
 keep-out clean, 21 pads a side, macros in their bands and orientations, no

@@ -91,7 +91,8 @@ The ECO's slow setup margin is small: the clamp path into lane 2's
 which the script leaves as they are, since resizing them would move
 neighbours of the start layout.
 
-After this run the clock_on_reg false path was taken out of the constraints
-(it also failed CI's early run), so the exceptions row left the pending list.
-That changes an input of every layout stage, and neither database has been
-through a whole run since.
+After this run the clock_on_reg false path moved from the sign-off
+constraints to the layout's own (it also failed CI's early run), so the
+exceptions row left the pending list. The ECO of commit d8bbba4, made from the
+rebuilt layout, has a final DEF equal to this run's. Neither database has
+been through a whole sign-off run since.
