@@ -37,7 +37,7 @@ Report lines::
     PASS  mutants      all 26 of 30 (86.7%), control 17 of 20 (85%)
     PASS  ir           VDD 0.62%, VSS 1.06% (at most 3%)
     PASS  power        106 mW on the workload, typical corner
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
 
 Also passing: design, size, bench, placement, structure, grid, antenna,
 parasitics, crossings, corners, coverage, equiv, macros, clocks,
