@@ -44,26 +44,20 @@ foreach inst [$block getInsts] {
 # CORE AND DIE
 
 # The scan flops go in after this stage, so their extra area is counted now.
-set core_need [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization + $keepout_size ** 2}]
-set core_side [expr {sqrt($core_need)}]
-set core_width [expr {ceil($core_side / $track_pitch_x) * $track_pitch_x}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
-set die_side [expr {ceil(max($core_width, $core_height) + 2 * ($core_ring_space + $io_length + $io_offset))}]
+# The outline is fixed, and a netlist that no longer fits it stops here.
+set utilization [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height - $keepout_size ** 2)}]
+if {$utilization > $max_utilization} {
+  error [format "Floorplan: utilization %.1f%% in the locked outline, at most %d%%" $utilization $max_utilization]
+}
 
 # Margins on the track and row grids, so that rows and pins line up with the
 # Metal1 to Metal5 tracks.
 set margin_x [expr {floor(($die_side - $core_width) / 2 / $track_pitch_x) * $track_pitch_x}]
 set margin_y [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]
-if {min($margin_x, $margin_y) < $core_ring_space + $io_length + $io_offset} {
-  set die_side [expr {$die_side + 2 * ceil($row_height)}]
-  set margin_x [expr {floor(($die_side - $core_width) / 2 / $track_pitch_x) * $track_pitch_x}]
-  set margin_y [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]
-}
 
 puts [format "Floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 puts [format "Floorplan: core %.2f x %.2f um, die %.0f um a side, utilization %.1f%%" \
-  $core_width $core_height $die_side \
-  [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height - $keepout_size ** 2)}]]
+  $core_width $core_height $die_side $utilization]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_side $die_side] \

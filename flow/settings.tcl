@@ -38,6 +38,11 @@ foreach master $sram_masters {
 # FLOORPLAN
 
 set target_utilization 0.52        ;# cells and macros over the core less the keep-out
+# The outline is locked from the RTL freeze on: the core that 52% gave the
+# frozen netlist, and the square die around it.
+set die_side 2820.0
+set core_width 2100.48
+set core_height 2101.68
 set keepout_size 400.0             ;# north-east corner of the core
 set seal_ring_offset 70.0
 set bond_pad_size 70.0

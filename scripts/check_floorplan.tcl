@@ -46,15 +46,25 @@ set ok [expr {abs($target_utilization * 100 - $spec_utilization) < 0.01 && $keep
 report settings $ok "utilization $target_utilization, keep-out $keepout_size um, $pads_per_side pads a side, $scan_chain_count chains"
 
 set top_layer ""
+set die_area_max ""
 if {[file exists $limits_file]} {
   set limits [open $limits_file]
-  regexp -line {^top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
+  set limits_text [read $limits]
   close $limits
+  regexp -line {^top_layer\s*=\s*"(\w+)"} $limits_text -> top_layer
+  regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*(\d+)} $limits_text -> die_area_max
 }
 set ok [expr {$top_layer ne "" && [lindex [split $signal_layers -] end] eq $top_layer}]
 report routing_settings $ok "signal layers $signal_layers, top layer of the limits '$top_layer'"
 
 # DIE AND UTILIZATION
+
+# The locked outline is the square whose area the limits give as the die's
+# largest. Any other die fails, smaller ones too.
+set ok [expr {$die_area_max ne "" && [$die dx] == [$die dy] \
+  && abs([um [$die dx]] - sqrt($die_area_max)) < 0.001}]
+report outline $ok [format "die %.2f x %.2f um, locked outline %s um a side" [um [$die dx]] [um [$die dy]] \
+  [expr {$die_area_max eq "" ? "missing" : [format %.2f [expr {sqrt($die_area_max)}]]}]]
 
 set margin [expr {$core_ring_space + $io_length + $io_offset}]
 set ok [expr {[$die dx] == [$die dy] && [um [$core xMin]] >= $margin && [um [$core yMin]] >= $margin \
