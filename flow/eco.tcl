@@ -19,6 +19,11 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_end_iteration 64
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The clamp's paths are repaired to this slack, above the start layout's own
+# worst at the slow corner, since sign-off read the clamp path 0.15 ns later
+# than the layout's timer (r12).
+set clamp_setup_margin 0.8
+set clamp_repair_rounds 3
 
 # Each channel of each lane: its bits of the delta pixel, and the sign bits of
 # its reference and delta.
@@ -103,11 +108,57 @@ proc add_net {name} {
   return $net
 }
 
+# Only the new cells may move: every cell of the signed-off layout is locked
+# while the placer runs, and gets its own status back afterwards.
+proc legalize_new_cells {} {
+  global_connect
+  foreach entry $::fixed_cells {
+    [lindex $entry 0] setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach entry $::fixed_cells {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
+# The nets that lost or gained pins are routed again from scratch, the new
+# nets for the first time.
+proc route_again {nets name} {
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_route -start_incremental
+  repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+  legalize_new_cells
+  global_route -end_incremental
+  detailed_route -output_drc $::layout_dir/${name}_drc.rpt \
+    -bottom_routing_layer $::bottom_signal_layer -top_routing_layer $::top_signal_layer \
+    -droute_end_iter $::route_end_iteration -verbose 1
+  check_antennas -report_file $::layout_dir/${name}_antenna.rpt
+}
+
+proc slack_report {label} {
+  foreach corner {slow fast} {
+    foreach clock [all_clocks] {
+      set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
+      set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
+      puts [format "%s slack %s %s: setup %s, hold %s ns" $label $corner [get_name $clock] \
+        [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
+        [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
+    }
+  }
+}
+
 # START TIMING
 
-estimate_parasitics -placement
-puts "Start, slow corner:"
-report_worst_slack -max -digits 3
+extract_parasitics -for_timing
+slack_report "Start"
 
 # FILLERS OUT
 
@@ -209,45 +260,190 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 puts "ECO: [llength $added_cells] cells added, $moved_loads load pins moved to clamped nets"
 
-# LEGALIZATION
-# Only the new cells may move: every cell of the signed-off layout is locked
-# while the placer runs, and gets its own status back afterwards.
-global_connect
-foreach entry $fixed_cells {
-  [lindex $entry 0] setPlacementStatus LOCKED
-}
-detailed_placement
-foreach entry $fixed_cells {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
+# LEGALIZATION AND ROUTE
 
-# INCREMENTAL ROUTE
-# The nets that lost or gained pins are routed again from scratch, the new
-# nets for the first time.
-foreach net [lsort -unique $touched_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+legalize_new_cells
+route_again $touched_nets 9_eco
+
+# CLAMP PATH REPAIR
+# Every clamped bit now waits for its channel's sum sign, the end of the
+# adder's carry chain, which also drives the selects of all the channel's
+# muxes. Setup is repaired on the extracted routes, but only on the paths
+# through the clamp: every other cell and net is held by dont_touch
+# meanwhile. Registers, pads and macros are never changed.
+
+extract_parasitics -for_timing
+slack_report "Clamped"
+report_checks -path_delay max -scenes slow -through [get_pins eco_clamp_*_bit_*/X] -format end -group_path_count 10
+
+# Cells on the clamp's paths
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set repair_cells [dict create]
+foreach inst $added_cells {
+  dict set repair_cells [$inst getName] 1
+}
+set clamp_paths [find_timing_paths -path_delay max -scenes slow \
+  -through [get_pins eco_clamp_*_bit_*/X] -slack_max $clamp_setup_margin \
+  -group_path_count 10000 -endpoint_path_count 10 -unique_paths_to_endpoint]
+foreach path $clamp_paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isCore] && ![dict exists $registers [get_full_name $cell]]} {
+      dict set repair_cells [$inst getName] 1
+    }
   }
 }
-global_route -end_incremental
+
+# Hold the rest
+set free_nets [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $repair_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set free_nets [[$iterm getNet] getName] 1
+      }
+    }
+  } elseif {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "Clamp repair: [llength $clamp_paths] paths under $clamp_setup_margin ns, [dict size $repair_cells] cells free"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The repair only sizes and buffers, but places a grown cell where it fits,
+# moving it or its neighbours. Every start cell goes back to its origin
+# instead, so a larger size stands only where the row is free over the whole
+# new width. Elsewhere the cell gets its own size back and is held, and the
+# next round buffers round it.
 global_route -start_incremental
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_placement
-global_connect
-global_route -end_incremental
+for {set round 1} {$round <= $clamp_repair_rounds} {incr round} {
+  repair_timing -setup -setup_margin $clamp_setup_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_cell_moves -skip_placing_again -skip_last_gasp
 
-estimate_parasitics -global_routing
-puts "After the clamp, global route, slow corner:"
-report_worst_slack -max -digits 3
-report_checks -path_delay max -through [get_nets -of_objects [get_pins eco_clamp_*_bit_*/X]] -format end -group_path_count 5
+  set grown {}
+  set returned 0
+  foreach entry $fixed_cells {
+    set inst [lindex $entry 0]
+    lassign [dict get $before [$inst getName]] master location
+    if {[$inst getLocation] ne $location} {
+      $inst setLocation {*}$location
+      incr returned
+    }
+    if {[[$inst getMaster] getName] ne $master && [[$inst getMaster] getWidth] > [[$db findMaster $master] getWidth]} {
+      lappend grown $inst
+    }
+  }
+  # Room for grown cells
+  set misfits {}
+  foreach inst $grown {
+    set box [$inst getBBox]
+    set in_row 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} {
+        set in_row 1
+      }
+    }
+    if {!$in_row} {
+      lappend misfits $inst
+    }
+  }
+  foreach entry $fixed_cells {
+    set other [lindex $entry 0]
+    set other_box [$other getBBox]
+    foreach inst $grown {
+      set box [$inst getBBox]
+      if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+          [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        lappend misfits $inst
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set other_box [$blockage getBBox]
+    foreach inst $grown {
+      set box [$inst getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+          [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        lappend misfits $inst
+      }
+    }
+  }
+  set misfits [lsort -unique $misfits]
+  foreach inst $misfits {
+    $inst swapMaster [$db findMaster [lindex [dict get $before [$inst getName]] 0]]
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  puts "Clamp repair round $round: $returned start cells put back, [llength $grown] grown, [llength $misfits] of them given their own size back"
+  if {[llength $misfits] == 0} {
+    break
+  }
+}
 
-detailed_route -output_drc $layout_dir/9_eco_drc.rpt \
-  -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
-  -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file $layout_dir/9_eco_antenna.rpt
+# Each size that the margin does not need is taken back, so that fewer start
+# cells change and fewer nets are routed again.
+foreach entry $fixed_cells {
+  set inst [lindex $entry 0]
+  set master [lindex [dict get $before [$inst getName]] 0]
+  set size [$inst getMaster]
+  if {[$size getName] eq $master} {
+    continue
+  }
+  $inst swapMaster [$db findMaster $master]
+  set worst [find_timing_paths -path_delay max -scenes slow -through [get_pins eco_clamp_*_bit_*/X] -sort_by_slack]
+  if {[get_property [lindex $worst 0] slack] < $clamp_setup_margin} {
+    $inst swapMaster $size
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# New buffers placed, changed nets routed
+legalize_new_cells
+set changed_nets {}
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend changed_nets $net
+    }
+  }
+}
+puts "Clamp repair: $resized cells resized, $added cells added, [llength [lsort -unique $changed_nets]] nets routed again"
+route_again $changed_nets 9_eco_repair
 
 # FILLER CELLS
 
@@ -258,15 +454,7 @@ check_placement -verbose
 # REPORTS
 
 extract_parasitics -for_timing
-foreach corner {slow fast} {
-  foreach clock [all_clocks] {
-    set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
-    set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $corner -to $clock]
-    puts [format "ECO routed slack %s %s: setup %s, hold %s ns" $corner [get_name $clock] \
-      [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}] \
-      [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]]
-  }
-}
+slack_report "ECO routed"
 report_checks -path_delay max -through [get_nets -of_objects [get_pins eco_clamp_*_bit_*/X]] -format end -group_path_count 5
 
 write_db $layout_dir/9_eco.odb
