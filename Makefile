@@ -85,20 +85,54 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sig $(LAYOUT_DIR)/final.odb
 	$(PYTHON_EXE) flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1
 
 # HAND-OFF VIEWS
-# LEF, Liberty for each corner (one session a corner), SPEF, netlist and SDC.
+# GDS, routed and synthesized netlists, LEF, Liberty for each corner (one session a corner), SPEF, and the SDC of
+# each mode. $(call write_views,LAYOUT FOLDER,SYNTHESIZED NETLIST) writes them to LAYOUT FOLDER/views.
 VIEW_CORNERS := slow typ fast
-write_views = for corner in $(VIEW_CORNERS); do \
+VIEW_INPUTS := flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/board.tcl
+write_views = rm -rf $(1)/views; \
+	mkdir -p $(1)/views; \
+	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner LAYOUT_DIR=$(1) $(PNR_RUN) flow/views.tcl > $(1)/views_$$corner.log 2>&1 || exit 1; \
 	done; \
+	cp $(1)/final.gds $(1)/views/hamlet_fbdec.gds; \
+	cp $(2) $(1)/views/hamlet_fbdec_synth.v; \
 	touch $(1)/views/done
-$(LAYOUT_DIR)/views/done: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	$(call write_views,$(LAYOUT_DIR))
+$(LAYOUT_DIR)/views/done: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(SYNTH_NETLIST) $(VIEW_INPUTS)
+	$(call write_views,$(LAYOUT_DIR),$(SYNTH_NETLIST))
 
-.PHONY: floorplan place cts route gds views picture check-floorplan clock-report
+# Readback: each Liberty view in a wrapper against the routed netlist and SPEF under the sign-off constraints, at
+# the same corner, port by port.
+VIEW_CHECK_RUN = sta -no_init -no_splash -exit -threads 2
+check_views = for corner in $(VIEW_CORNERS); do \
+		for session in netlist view; do \
+			VIEW_DIR=$(1)/views VIEW_CORNER=$$corner CHECK_SESSION=$$session $(VIEW_CHECK_RUN) scripts/check_views.tcl \
+				> $(1)/views/check/$${session}_$$corner.log 2>&1 || { tail -5 $(1)/views/check/$${session}_$$corner.log; exit 1; }; \
+		done; \
+		cat $(1)/views/check/readback_$$corner.txt; \
+	done
+
+# The readback table in doc/view_readback.rst from the readback of both databases' views, and the pad list in
+# doc/pad_list.rst from the routed DEF and the sign-off reports of both. FROZEN_RUN and ECO_RUN name the runs
+# that made them.
+SIGNOFF_REPORTS ?= build/signoff
+.PHONY: pad-list readback-table
+readback-table:
+	python3 scripts/readback_table.py --frozen $(LAYOUT_DIR)/views --eco $(ECO_LAYOUT)/views \
+		--frozen-run '$(FROZEN_RUN)' --eco-run '$(ECO_RUN)' -o doc/view_readback.rst
+
+pad-list:
+	python3 scripts/pad_list.py --def $(LAYOUT_DIR)/final.def --frozen $(SIGNOFF_REPORTS)/hamlet_fbdec \
+		--eco $(SIGNOFF_REPORTS)/hamlet_fbdec_eco --frozen-run '$(FROZEN_RUN)' --eco-run '$(ECO_RUN)' -o doc/pad_list.rst
+
+.PHONY: floorplan place cts route gds views check-views picture check-floorplan clock-report
 cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/8_route.odb
 gds: $(LAYOUT_DIR)/final.gds
 views: $(LAYOUT_DIR)/views/done
+check-views: $(LAYOUT_DIR)/views/done scripts/check_views.tcl
+	rm -rf $(LAYOUT_DIR)/views/check
+	mkdir -p $(LAYOUT_DIR)/views/check
+	$(call check_views,$(LAYOUT_DIR))
 
 clock-report: $(LAYOUT_DIR)/final.odb
 	$(PNR_RUN) scripts/clock_report.tcl
@@ -155,13 +189,17 @@ $(ECO_LAYOUT)/gds.sig: $(ECO_LAYOUT)/final.sig flow/gds.py FORCE
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.sig $(ECO_LAYOUT)/final.odb
 	LAYOUT_DIR=$(ECO_LAYOUT) $(PYTHON_EXE) flow/gds.py > $(ECO_LAYOUT)/gds.log 2>&1
 
-$(ECO_LAYOUT)/views/done: $(ECO_LAYOUT)/final.odb flow/views.tcl
-	$(call write_views,$(ECO_LAYOUT))
+$(ECO_LAYOUT)/views/done: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.gds $(ECO_DIR)/synth/hamlet_fbdec.v $(VIEW_INPUTS)
+	$(call write_views,$(ECO_LAYOUT),$(ECO_DIR)/synth/hamlet_fbdec.v)
 
-.PHONY: eco eco-source eco-views check-eco
+.PHONY: eco eco-source eco-views check-eco check-eco-views
 eco-source: $(ECO_DIR)/design.json
 eco: $(ECO_LAYOUT)/final.gds $(ECO_DIR)/synth/hamlet_fbdec.v
 eco-views: $(ECO_LAYOUT)/views/done
+check-eco-views: $(ECO_LAYOUT)/views/done scripts/check_views.tcl
+	rm -rf $(ECO_LAYOUT)/views/check
+	mkdir -p $(ECO_LAYOUT)/views/check
+	$(call check_views,$(ECO_LAYOUT))
 
 # Added and changed instances against the whole design, from the two routed databases.
 check-eco: $(ECO_LAYOUT)/final.odb

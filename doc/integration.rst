@@ -12,35 +12,173 @@ Register ring); they are not repeated here.
 Hand-off views
 ==============
 
-Every view is built from a clean checkout by make. Nothing in build/ is
-committed.
+Both databases are handed over with the same views under the same file
+names. ``make views`` writes those of the frozen design to
+build/layout/views, and ``make eco-views`` those of the saturating-delta ECO
+to build/eco/layout/views. Both targets depend through make on the routed
+database, its GDS and the synthesized netlist, so they run from a clean
+checkout. Nothing in build/ is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - make target
      - file
-   * - GDS with seal ring and fill
-     - ``make gds``
-     - build/layout/final.gds
-   * - routed netlist (fill cells left out)
-     - ``make gds``
-     - build/layout/final.v
-   * - LEF abstract, Liberty for slow, typical and fast, SPEF, netlist and
-       SDC as written by the layout
-     - ``make views``
-     - build/layout/views/
-   * - synthesized netlist
-     - ``make synth``
-     - build/synth/hamlet_fbdec.v
+   * - GDS with seal ring and fill (the flow's final.gds)
+     - hamlet_fbdec.gds
+   * - routed netlist, fill cells left out
+     - hamlet_fbdec.v
+   * - synthesized netlist (for the ECO, that of the patched RTL)
+     - hamlet_fbdec_synth.v
+   * - LEF abstract
+     - hamlet_fbdec.lef
+   * - Liberty timing model of the functional mode
+     - hamlet_fbdec_slow.lib, hamlet_fbdec_typ.lib, hamlet_fbdec_fast.lib
+   * - SPEF
+     - hamlet_fbdec_slow.spef, hamlet_fbdec_typ.spef, hamlet_fbdec_fast.spef
+   * - SDC of the functional mode and of scan shift
+     - hamlet_fbdec_func.sdc, hamlet_fbdec_shift.sdc
 
-The views of the layout of run r06 were built by ``make views``. The Liberty
-views are written one corner to a session, from an SDC without
-the driving cells of the slow library, so the fast view keeps the fast
-clock-to-output delays. The kit's extraction rules have one nominal model, so
-the three SPEF files hold the same parasitics; sign-off scales them by 1.12
-and 0.88 for the slow and fast corners.
+The Liberty views are written one corner to a session, from the functional
+constraints without the board's driving cells, so the fast view keeps the
+fast clock-to-output delays. The kit's extraction rules have one nominal
+model, so the three SPEF files hold the same parasitics. Sign-off scales them
+by 1.12 and 0.88 for the slow and fast corners.
+
+The SDC views are the sign-off constraints of each mode with the board file
+read in and ``::clock_tree_built`` set, so that a timer takes the clocks as
+propagated, as sign-off does. They name cells and pins inside the block and
+serve a timer that reads the routed netlist with its SPEF. A system model
+built on the Liberty view takes the port budgets from the interface document
+(hamlet-fbdec interface, section Ports) instead.
+
+We built the views of both databases with these targets on the routed
+databases of runs r11 (frozen) and r12 (ECO), with the GDS and the
+synthesized netlists of those runs, in about 1.5 minutes each.
+
+Readback of the views
+---------------------
+
+``make check-views`` and ``make check-eco-views`` read every Liberty view
+back with the open timer (scripts/check_views.tcl), in two sessions a corner.
+The netlist session reads the routed netlist with the SPEF of that corner and
+the functional SDC view. The view session links the Liberty view as the only
+cell of a wrapper with the block's ports, and gives it the clocks at their
+ports, the board file's drivers, loads and derates, and the display's
+port-level multicycle paths. Both sessions then take the same arcs at twelve
+ports of the four interfaces:
+
+- setup and hold of an input (``host_data[0]``, ``host_valid``,
+  ``sdram_dq[0]``, ``ring_in``) against the clock at its own pin
+- the latest and earliest clock-to-output of an output (``host_ready``,
+  ``sdram_a[0]``, ``sdram_ras_n``, ``disp_data[0]``, ``disp_de``,
+  ``ring_out``), from ``clk_pixel`` for the display
+- the early and late delay of the forwarded clocks ``sdram_clk`` and
+  ``disp_clk``
+
+The check fails when a view can't be read, an arc is missing in either
+session, or a view's arc differs from the netlist's by more than 0.2 ns. That
+tolerance lies below the smallest setup uncertainty of the constraints
+(0.261 ns on ``clk_core``), which an integrator's timing carries anyway.
+
+``make readback-table FROZEN_RUN=NAME ECO_RUN=NAME`` writes the table below
+(scripts/readback_table.py) from the last readback of both databases.
+
+.. include:: view_readback.rst
+
+On the databases of r11 and r12 every view passes at every corner. The
+views' delay arcs lie about 0.03 ns above the netlist's, the setup of their
+inputs 0.13 ns above, and their display arcs up to 0.16 ns above, so the
+views are slightly pessimistic throughout. Twelve of the 72 signal ports are
+sampled, and the scan shift mode has no Liberty view to read back. The
+netlist session reads the nominal SPEF of the views, not sign-off's scaled
+extraction, so its figures are not the slacks of the pad list below.
+
+Seen to fail: with the first clock-to-output table of ``host_ready`` in a
+copy of the frozen slow view raised by 0.5 ns, the check read 8.389 ns
+against the netlist's 7.937 ns, 0.452 ns apart, and exited 1. A copy of the
+slow view cut short in the middle stopped the view session at the Liberty
+reader, also with exit 1.
+
+LEF abstract
+------------
+
+The abstract is the whole 2,820 um die, with each pad's 70 um bond pad as its
+pin, 70 um in from the die edge. We counted its pins by side and layer in the
+views of r11 and r12, which are the same file, with a one-off count of its PIN
+and RECT lines that is not a project check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signal pins (Metal5)
+     - supply pins (TopMetal2)
+   * - west
+     - 19
+     - 2
+   * - south
+     - 18
+     - 3
+   * - east
+     - 17
+     - 4
+   * - north
+     - 18
+     - 3
+
+These are the 72 signal and 12 supply pads of the pad order, each on its own
+side. The supply nets are one pin each (``VDD``, ``VSS``, ``IOVDD``,
+``IOVSS``) with a port on every pad of that net:
+
+.. code-block:: text
+
+   MACRO hamlet_fbdec
+     CLASS BLOCK ;
+     SIZE 2820 BY 2820 ;
+     PIN clk_core
+       DIRECTION INPUT ;
+       PORT
+         LAYER Metal5 ;
+           RECT  1469 2680 1539 2750 ;
+     ...
+     OBS
+       LAYER Metal1 ;
+        RECT  0 0 2820 2820 ;
+       ...
+       LAYER Metal5 ;
+        RECT  70 70 2750 2750 ;
+       LAYER TopMetal1 ;
+        RECT  0 0 2820 2820 ;
+       LAYER TopMetal2 ;
+        RECT  0 0 2820 2820 ;
+
+The obstruction covers the die on every layer, Metal5 inside the seal ring
+frame and the others to the edge. Nothing can be routed over the die, which
+suits a die placed in a package, but the abstract therefore does not show the
+north-east keep-out: it is read from the floorplan (hamlet-fbdec
+specification, section Floorplan). Metal5 is the top signal layer of the
+routing and carries the signal pins, and TopMetal2 carries the supply pins.
+No picture of the abstract was made.
+
+Pad list
+--------
+
+The pad list is generated by ``make pad-list FROZEN_RUN=NAME ECO_RUN=NAME``
+(scripts/pad_list.py) from the routed DEF and the sign-off command's own
+reports of both databases, so that it is refreshed from the release run. Its
+board figures are the constraints of each mode as the sign-off timer read
+them, which equal the interface document's budgets, and its slacks are the
+worst that the same reports give each pad at the slow and fast corners, as
+setup / hold (a dash where the pad has no check of that kind). The generator
+stops when a report is missing or a timed pad has no slack line. Seen to
+fail: with the slack lines of ``host_ready`` taken out of a copy of the r11
+functional slow report, it stopped with "no slack line for host_ready", and
+also on a missing shift report and on a slack line with an extra field. The
+typical corner is left out of the list, and its slacks are in the same
+reports.
+
+.. include:: pad_list.rst
 
 Board
 =====
@@ -77,9 +215,10 @@ The design is not signed off. The open items, each with its figure, are in
 signoff/pending, and the README lists them.
 
 Two databases are handed over. The frozen one is built by ``make gds views``
-into build/layout. The ECO one (saturating deltas, specification section ECO)
-is made from it by ``make eco eco-views`` into build/eco/layout, with its
-netlist, GDS, LEF, Liberty, SPEF and SDC in the same places. Its pins, pads,
-macros, clock tree and the placement of every cell are those of the frozen
-database, so the views differ only inside the lanes' delta logic. It keeps
-the same open items.
+into build/layout and read back by ``make check-views``. The ECO one
+(saturating deltas, specification section ECO) is made from it by
+``make eco eco-views`` into build/eco/layout and read back by
+``make check-eco-views``, with its netlist, GDS, LEF, Liberty, SPEF and SDC
+in the same places. Its pins, pads, macros, clock tree and the placement of
+every cell are those of the frozen database, so the views differ only inside
+the lanes' delta logic. It keeps the same open items.

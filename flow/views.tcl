@@ -29,29 +29,38 @@ read_db $layout_dir/final.odb
 
 # CONSTRAINTS FOR THE VIEWS
 
-# The timing model is written from a copy of the constraints without the
-# driving cells of the board, which would otherwise be counted into every
-# arc of the model.
-proc without_driving_cells {file} {
+# Each mode's sign-off constraints are written with their source lines read
+# in, so that the SDC views stand alone. The timing model is written from a
+# func copy without the driving cells of the board, which would otherwise be
+# counted into every arc of the model.
+proc resolved_lines {file keep_drivers} {
   set channel [open $file]
   set lines {}
   foreach line [split [read $channel] \n] {
     if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
-      lappend lines {*}[without_driving_cells $sourced]
-    } elseif {![regexp {^\s*set_driving_cell\s} $line]} {
+      lappend lines {*}[resolved_lines $sourced $keep_drivers]
+    } elseif {$keep_drivers || ![regexp {^\s*set_driving_cell\s} $line]} {
       lappend lines $line
     }
   }
   close $channel
   return $lines
 }
-set view_sdc $view_dir/hamlet_fbdec_views.sdc
-set channel [open $view_sdc w]
-# The views carry the sign-off constraints, not the layout's own.
-puts $channel [join [without_driving_cells constraints/func.sdc] \n]
+
+# The routed block is timed with propagated clocks, as sign-off reads it.
+foreach mode {func shift} {
+  set channel [open $view_dir/hamlet_fbdec_$mode.sdc w]
+  puts $channel "# Routed block: propagated clocks\nset ::clock_tree_built 1\n"
+  puts $channel [join [resolved_lines constraints/$mode.sdc 1] \n]
+  close $channel
+}
+
+set model_sdc $layout_dir/views_model_$corner.sdc
+set channel [open $model_sdc w]
+puts $channel [join [resolved_lines constraints/func.sdc 0] \n]
 close $channel
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc $model_sdc
 
 # PARASITICS
 
@@ -67,4 +76,3 @@ read_spef $view_dir/hamlet_fbdec_$corner.spef
 write_timing_model -library_name hamlet_fbdec_$corner $view_dir/hamlet_fbdec_$corner.lib
 write_abstract_lef -bloat_occupied_layers $view_dir/hamlet_fbdec.lef
 write_verilog -remove_cells $filler_cells $view_dir/hamlet_fbdec.v
-file copy -force $layout_dir/final.sdc $view_dir/hamlet_fbdec.sdc
