@@ -35,7 +35,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-if {$breakdown eq "units"} {
+# The proof build keeps the same units apart and writes its netlist, which the equivalence check proves unit by
+# unit and then against the flat netlist.
+if {$breakdown in {units proof}} {
     set_keep_hierarchy -in_place {host_if stream_parser decode_lane write_combiner sdram_bridge sdram_arbiter sdram_ctrl sdram_phy scanout reg_ring clocks_resets}
 }
 

@@ -42,31 +42,54 @@ synth-units: tools/synth.tcl constraints/func.sdc constraints/board.tcl $(RTL_FI
 # EQUIVALENCE
 
 # The reference cannot show a cell pin that drives an inout port, so it takes the bidirectional pad from its own
-# model as a three-state driver, and the netlist copy has that pad written out in cells the same way. The
+# model as a three-state driver, and the netlist copies have that pad written out in cells the same way. The
 # reference keeps every box, as the netlist keeps the pads by dont_touch. eqcheck refuses paths through symbolic
 # links and inputs in its own folder, so it runs in the real folder with its inputs one level below.
 EQ_DIR ?= build/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_THREADS ?= 4
-EQ_WALL_S ?= 1200
+EQ_WALL_S ?= 120
 empty :=
 comma := ,
 EQ_LIBERTY = $(subst $(empty) $(empty),$(comma) ,$(strip $(SLOW_LIBERTY)))
 
+# One job of the flat netlist against the RTL ends without an answer, as its search for a relation over all
+# registers runs out of time. The proof goes through a build that keeps the units apart instead: every unit
+# against its RTL, the top with the units as boxes against the RTL with the same boxes, and the flat netlist
+# against that build, whose register names it shares. Each job has its own budget.
+EQ_UNITS_DIR ?= $(SYNTH_DIR)/proof
+EQ_UNITS_NETLIST := $(EQ_UNITS_DIR)/hamlet_fbdec.v
+EQ_UNITS := $(shell awk 'NR > 1 {print $$1}' tools/eqcheck/units.tsv)
+
+$(EQ_UNITS_NETLIST): tools/synth.tcl constraints/func.sdc constraints/board.tcl $(RTL_FILES)
+	mkdir -p $(EQ_UNITS_DIR)
+	printf '%s\n' $(RTL_FILES) > $(EQ_UNITS_DIR)/rtl_files.txt
+	$(GATESYN) tools/synth.tcl $(EQ_UNITS_DIR) $(EQ_UNITS_DIR)/rtl_files.txt $(SYNTH_THREADS) proof \
+		2> $(EQ_UNITS_DIR)/synth.log
+
 .PHONY: equivalence
-equivalence: $(EQ_NETLIST)
-	rm -rf $(EQ_DIR)/in
+equivalence: $(EQ_NETLIST) $(EQ_UNITS_NETLIST)
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/*.yaml
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top hamlet_fbdec $(addprefix --lib ,$(SLOW_LIBERTY) $(CORNER_LIBERTY)) \
-		--three-state --all-boxes --build-library work \
+		$(addprefix --blackbox work.,$(EQ_UNITS)) --three-state --all-boxes --build-library work \
 		-o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/reference.findings \
 		tools/eqcheck/sg13g2_IOPadInOut30mA.v $(RTL_FILES) 2> $(EQ_DIR)/reference.log
 	python3 tools/eqcheck/inline_pads.py --inputs-only $(EQ_DIR)/in/reference.v $(EQ_DIR)/in/reference.v
-	python3 tools/eqcheck/inline_pads.py $(EQ_NETLIST) $(EQ_DIR)/in/hamlet_fbdec.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e 's|@LIBERTY@|$(EQ_LIBERTY)|' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_WALL_S)|' \
-		tools/eqcheck/hamlet_fbdec.yaml > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+	for unit in $(EQ_UNITS); do \
+		$(GATESYN) ref --top $$unit $(addprefix --lib ,$(SLOW_LIBERTY)) --all-boxes --build-library work \
+			-o $(EQ_DIR)/in/$$unit.v --findings $(EQ_DIR)/$$unit.findings $(RTL_FILES) \
+			2> $(EQ_DIR)/$$unit.reference.log || exit 1; \
+	done
+	python3 tools/eqcheck/inline_pads.py $(EQ_UNITS_NETLIST) $(EQ_DIR)/in/units.v
+	python3 tools/eqcheck/box_modules.py $(EQ_DIR)/in/units.v $(EQ_DIR)/in/top.v $(EQ_UNITS)
+	python3 tools/eqcheck/inline_pads.py $(EQ_NETLIST) $(EQ_DIR)/in/flat.v
+	python3 tools/eqcheck/unit_jobs.py tools/eqcheck/units.tsv tools/eqcheck/unit.yaml $(EQ_DIR)/in/units.v $(EQ_DIR)
+	cp tools/eqcheck/hamlet_fbdec.yaml tools/eqcheck/join.yaml $(EQ_DIR)
+	sed -i -e 's|@LIBERTY@|$(EQ_LIBERTY)|' -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL@|$(EQ_WALL_S)|' $(EQ_DIR)/*.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config hamlet_fbdec.yaml
+	cd $$(realpath $(EQ_DIR)) && for job in unit_*.yaml; do $(EQCHECK) --config $$job || exit $$?; done
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config join.yaml
 
 # The layout netlist is proved equal to the synthesized netlist, which the rule above proves equal to the RTL.
 # The two share register names, so the proof needs no guides, and the scan lockup latches, which only feed scan
