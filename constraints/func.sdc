@@ -7,8 +7,7 @@ create_clock -name clk_host -period 20.833 [get_ports clk_host]
 create_clock -name clk_ring -period 100.000 [get_ports clk_ring]
 
 # forwarded clocks
-# The disp_clk mux also passes clock_on_reg, whose clock-to-output would give disp_clk a second, early source
-# path. Both forwarded clocks therefore follow combinational paths only.
+# Both follow combinational paths only, so that no register on the way can become a second source.
 create_generated_clock -name sdram_clk -source [get_ports clk_sdram] -master_clock clk_sdram -combinational [get_ports sdram_clk]
 create_generated_clock -name disp_clk -source [get_ports clk_pixel] -master_clock clk_pixel -combinational [get_ports disp_clk]
 

@@ -29,8 +29,6 @@ set_output_delay -clock clk_scan -max 15.000 $shift_outputs
 set_output_delay -clock clk_scan -min 0.000 $shift_outputs
 
 # The tester does not strobe the forwarded clocks in shift, so they only have to settle within the scan period.
-# disp_clk leaves half a period after the falling edge through the display delay line, which takes about 11 ns
-# with its pad at the slow corner and would miss the tester budget by 7 ns.
 set forwarded_clocks [get_ports {disp_clk sdram_clk}]
 set_output_delay -clock clk_scan -max 0.000 $forwarded_clocks
 set_output_delay -clock clk_scan -min 0.000 $forwarded_clocks

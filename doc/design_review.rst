@@ -280,4 +280,69 @@ reviewed by anyone outside the design.
      - open: setup at the fast corner misses by 0.21 ns (run r09; 0.16 ns
        in r08, from -1.15 ns in r07), because the pad's faster falling edge
        and the chain's spread leave no cell count that fits both corners;
-       the testbench runs pass
+       the testbench runs pass. Closed by the output stage change below
+       (run r15)
+
+Review of the output stage change
+=================================
+
+The change after run r12 (select muxes held low in test mode, no
+``clock_on_reg``, every output's cells beside its pad, a trimmed chain) was
+reviewed by a reviewer outside the design who had only the requirements, the
+specification, the interface and the change. It found no fault it could show
+outright. Its findings and their state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 22
+     - A shorter chain moves margin away from setup at the fast corner, which
+       had missed by 0.12 ns; whether the new placement wins it back depends
+       on routed figures.
+     - medium
+     - The trim is chosen from the routed sign-off slacks of the new
+       placement, at both edges and both corners.
+     - sign-off timing of the display outputs, func and shift
+     - closed (run r15)
+   * - 23
+     - The cells placed beside a pad have no check against the north-east
+       keep-out, and a display pad near it would put them inside.
+     - medium
+     - The placement stage stops when a display cell lands on any placement
+       blockage. The display pads end 46 um south of the keep-out.
+     - placement stage, floorplan check (keep-out cells)
+     - closed
+   * - 24
+     - The specification still described the old chain, the scan outputs on
+       both halves and blank display outputs in a pixel reset while
+       ``disp_clk`` now runs.
+     - low
+     - Sections Display delay chain, Test, Resets and RTL freeze follow the
+       change.
+     - reading
+     - closed
+   * - 25
+     - Constraints, scripts or probes that name the removed muxes or
+       ``clock_on_reg`` would match nothing.
+     - low
+     - The project was searched for the old names; only documents held them,
+       and they were changed.
+     - sign-off exceptions and sdc checks, CI's early run
+     - closed
+
+The reviewer found these sound: the clock sense of ``disp_clk`` through the
+mux with inputs tied to 0 and 1 (only the positive-unate select arc stays
+enabled), the equal select muxes in the data and clock paths, the outputs
+and the shift budget in test mode, a pixel reset alone with ``disp_clk``
+running and the strobes low, the four-state case, and the removal of the
+layout-only constraints. It could not decide whether a chain may end on a
+falling-edge flop (the scan stitching puts those flops at the start of chain
+0, and the shift timing of run r15 passes) or how large the clock skew
+across the 15 select muxes is (covered by the routed sign-off timing).

@@ -204,7 +204,9 @@ Test mode
 
 With ``test_mode`` high, all domains run on ``clk_core`` (``clk_scan``), the
 domain resets follow ``rst_n`` directly, ``host_data[3:0]`` feed scan chains
-0 to 3 and ``disp_data[3:0]`` show their outputs. ``scan_en`` high shifts.
+0 to 3 and ``disp_data[3:0]`` show their outputs. The other display data
+and the strobes hold the value of their rising-edge registers for a whole
+scan cycle, and ``disp_clk`` follows ``clk_core``. ``scan_en`` high shifts.
 ``rst_n`` must be high while shifting.
 
 

@@ -7,8 +7,10 @@ host driver sends changed 32x32-pixel RGB565 tiles as compressed bulk data
 over an 8-bit bus from the USB controller. The chip decodes each tile against
 the content it replaces, writes it into a 16-bit SDR SDRAM framebuffer and
 scans a 1024x600, 60 Hz panel out of that framebuffer. It is one die in IHP
-SG13G2 with a pad ring of 84 pads and a flat core of about 31,500 cells and
-ten SRAMs, with the decoder running at 115 MHz.
+SG13G2 with a pad ring of 84 pads and a flat core of about 66,000 cells and
+eight SRAMs at three decode lanes, with the decoder running at 115 MHz. The
+statement of work estimated 31,500 cells at four lanes, and the first
+synthesis set the lane count (section Sizing).
 
 What the chip shows at its pins and registers is specified in the interface
 document (hamlet-fbdec interface). This document covers how the design is
@@ -205,8 +207,9 @@ Timing exceptions
   levels. They change only while the unit that reads them is idle (the
   interface document, section Ring writes during traffic), and they are timed
   only as asynchronous crossings.
-* The ``disp_clk`` delay chain has a minimum and a maximum delay constraint
-  (section Display delay chain).
+* The ``disp_clk`` delay chain has no delay constraint of its own. The panel
+  window is checked at the ports at every corner (section Display delay
+  chain).
 * The ``sdram_dq`` capture flops are on a late leaf with at least 2.5 ns of
   extra latency at the slow corner (section SDRAM read capture). This is a
   clock tree target, not a path exception.
@@ -324,7 +327,7 @@ after the reset is removed, and each crossing two to three edges of each
 side's clock after both of its sides are out. No port accepts a transfer
 while the logic behind it is in reset: ``host_ready`` is low, the SDRAM pins
 show NOP with ``sdram_dqm`` high and ``sdram_dq`` released, the display
-outputs are 0, and ``ring_in`` is ignored with ``ring_out`` low. ``sdram_dqm``
+data and strobes are 0 while ``disp_clk`` keeps running, and ``ring_in`` is ignored with ``ring_out`` low. ``sdram_dqm``
 resets high and each SDRAM initialization starts with PRECHARGE ALL, so a
 page write burst cut by a reset writes nothing more into the part.
 
@@ -815,23 +818,63 @@ Each display output is a mux cell on ``clk_pixel`` that shows its high-half
 register while ``clk_pixel`` is high and its low-half register while it is
 low. The high half is loaded at the falling edge and the low half at the
 rising edge, so a register never changes while it is shown and the outputs
-switch only with the mux select. In test mode both halves of
-``disp_data[3:0]`` carry the scan chain ends, so the scan outputs pass the
-same muxes. ``disp_clk`` leaves through the same mux cell and pad type after a
-fixed chain of 13 delay cells, which puts each of its edges into the half that
-the ``clk_pixel`` edge of the same name opens.
+switch only with the mux select. ``disp_clk`` leaves through the same kind of
+mux, with its inputs tied to 0 and 1, after a fixed chain of delay cells,
+which puts each of its edges into the half that the ``clk_pixel`` edge of the
+same name opens.
 
-The window is checked at the ports at every corner: setup from the mux selects
-to the ``disp_clk`` edge of the same name, and hold to the edge before it,
-which samples the other half. Three things share the 11.1 ns half period
-besides the panel's 1.5 ns setup and hold and the 0.667 ns setup uncertainty:
-the spread of the chain between the fast and slow corners (3.3 ns and 8.2 ns
-for 13 cells), the output pad's faster falling edge against its rising edge
-(about 1.3 ns at the fast corner into 10 pF) and the 5% derates. The sum comes
-to slightly more than the half period, so the falling ``disp_clk`` edge keeps
-a miss of a few tenths of a nanosecond at either the fast corner (setup) or
-the slow corner (hold), whatever the number of cells. In run r08 setup at the
-fast corner misses by 0.16 ns.
+Every output, ``disp_clk`` included, has the same two cells: a select mux
+(the clock mux wrapper, ``clk_pixel`` in function and a constant or the scan
+clock in test mode) and the DDR mux. Both stand in the core row beside the
+output's pad, so every output has a wire of about 50 um into its pad and the
+same input slew there. The chain stands in the same row as ``disp_clk``'s
+select mux. When the data muxes were left to the placer they stood up to
+900 um from their pads and the strobes about 400 um, and the pad delay of a
+data bit at the fast corner grew by about 0.1 ns with the slower input edge,
+which took that much from setup at the falling ``disp_clk`` edge while the
+strobes kept the least hold at the slow corner.
+
+The window is checked at the ports at every corner: setup from the mux
+selects to the ``disp_clk`` edge of the same name, and hold to the edge before
+it, which samples the other half. Besides the panel's 1.5 ns setup and hold
+and the 0.667 ns setup uncertainty, the falling ``disp_clk`` edge carries two
+asymmetries that the rising edge does not. The output pad's falling edge is
+about 0.9 ns faster than its rising edge into 10 pF at the fast corner, which
+costs setup there, and the ``clk_pixel`` input pad's falling edge is about
+0.6 ns slower than its rising edge at the slow corner, which costs hold
+there. The chain delay D is chosen for the falling edge. Its fast and slow
+values differ by a factor of about 2.3, so one long cell (about 0.25 ns fast,
+0.6 ns slow) is too coarse a step, and the chain ends in shorter cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Delay, fast (ns)
+     - Delay, slow (ns)
+   * - sg13g2_dlygate4sd3_1
+     - 12
+     - about 0.25 each
+     - about 0.6 each
+   * - sg13g2_dlygate4sd2_1
+     - 1
+     - about 0.13
+     - about 0.3
+   * - sg13g2_dlygate4sd1_1
+     - 1
+     - about 0.09
+     - about 0.2
+
+With 12 long cells and the medium one, sign-off measured +0.096 ns of setup
+at the fast corner and +0.457 ns of hold at the slow corner (run r15), so
+the short cell moves about 0.1 ns from hold to setup. The rising
+``disp_clk`` edge keeps more than 0.5 ns on both sides.
+
+In test mode the data and strobe selects are held low, so each output shows
+only its rising-edge register and ``disp_data[3:0]`` the scan chain ends,
+and nothing reaches a display pad from a falling-edge register. ``disp_clk``
+then follows the scan clock without the chain.
 
 Power grid
 ==========
@@ -893,7 +936,8 @@ synchronizer is a scan flop, and the flops are stitched by location after
 global placement into four chains of about equal length. A chain crosses from
 one clock tree to another only through a lockup latch. In test mode
 ``host_data[3:0]`` are the scan inputs and ``disp_data[3:0]`` the scan
-outputs, through a mux ahead of each output pad. ``scan_en`` drives a buffer
+outputs, through the low-half input of their DDR muxes, whose selects test
+mode holds low. ``scan_en`` drives a buffer
 tree. The clock gates are held open in test mode.
 
 The chains are shifted at 20 MHz on ``clk_scan``. A simulation shifts a
@@ -952,11 +996,18 @@ LANES is 3, and the decode rate is 28.7 Mpixel/s with the per-lane goal
 unchanged. With the reset fixes that followed, the netlist has 65,825 cells
 (run r03).
 
+The planned size is therefore about 66,000 cells with eight SRAMs (six lane
+RAMs and two line buffers), and the netlist had 65,868 cells at the RTL
+freeze. The table of section Core and die keeps the statement of work's
+estimate at four lanes.
+
 The floorplan follows from that count. The standard cells take about 1.12 mm2
-plus 0.19 mm2 for scan, so 52% utilization gives a core of 2,100 um and a
-die of 2,820 um with three lane bands of about 547 um. Routing moved each
-table RAM one halo further east, so the channel between the two RAMs of a
-band is 80 um (run r05).
+plus 0.19 mm2 for scan, so 52% utilization gives a core of 2,100.48 x
+2,101.68 um and a die of 2,820 um with three lane bands of about 547 um. From
+the RTL freeze on this outline is a locked goal (die area at most
+7,952,400 um2), so the floorplan script takes it as given and the floorplan
+check fails on any other die. Routing moved each table RAM one halo further
+east, so the channel between the two RAMs of a band is 80 um (run r05).
 
 RTL freeze
 ==========
@@ -978,3 +1029,15 @@ Changes after the freeze:
        by 1.15 ns at the fast corner, because the registers changed through
        the clock tree after the mux had switched to them, and the scan output
        gates behind the DDR muxes delayed bits 3:0 by about 1 ns more
+   * - A select mux ahead of every display DDR mux, held low in test mode;
+       ``clock_on_reg`` removed from ``disp_clk``, whose select mux bypasses
+       the chain in test mode; the chain trimmed to 12 long cells, one medium
+       and one short
+     - sign-off of run r11: in shift ``disp_data`` missed the tester's 15 ns
+       budget by 0.98 ns, from falling-edge registers and from the select,
+       which toggled with the scan clock; setup at ``disp_clk`` missed by
+       0.12 ns at the fast corner, since the chain could only move in 0.25 ns
+       steps; and ``clock_on_reg`` gave the layout's timer a gating check that
+       the sign-off timer does not infer, which needed a layout-only false
+       path, while the display outputs are already blanked by their own
+       resets (run r15)

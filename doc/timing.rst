@@ -75,10 +75,8 @@ The setup uncertainty is 3% of each period. Cells and nets are derated by 5%
 early and late in both modes.
 
 Both forwarded clocks are generated clocks on their output ports that follow
-combinational paths only. The ``disp_clk`` mux takes ``clock_on_reg`` on its
-data input, and a source path through that register's clock-to-output would
-give ``disp_clk`` an early latency that skips the delay line. On the
-synthesized netlist that moved the display setup check by about 6 ns.
+combinational paths only, so a register on the way could never become a second
+source with an early latency.
 
 Once the clock tree is built (``clock_tree_built`` set), every clock is
 propagated. Before that the forwarded clocks would be ideal and would leave out
@@ -245,16 +243,13 @@ Exceptions
        mirror image for the low half. The register is loaded at the edge that
        turns its mux input away.
 
-The layout's timer infers a clock gating check at the ``disp_clk`` mux
-between ``clock_on_reg`` and the delayed clock, and the sign-off timer does
-not. A false path from ``clock_on_reg`` to ``clk_pixel`` for that check
-therefore stands in constraints/layout.sdc, which the layout stages read
-together with the sign-off constraints. Until run r11 it stood in the
-sign-off constraints, where the sign-off timer found no path for it. Its
-setup side is met by 28.1 ns at the slow corner, and its hold side reads
-about -20 ns, since the register changes right after the clock edge. The
-register's data input is tied high, so it rises once after the pixel reset
-and then holds, and the check never sees a change while the clock runs.
+The layout reads the sign-off constraints and no file of its own. Until the
+display output stage changed after run r12, ``disp_clk`` passed a register
+(``clock_on_reg``) that held it low in a pixel reset, and the layout's timer
+inferred a clock gating check there that the sign-off timer did not, so a
+false path for it stood in a layout-only file. The register served no
+function, since the outputs are blanked by their own resets, and went with
+that file (specification, section RTL freeze).
 
 The SDRAM read capture registers in ``u_sdram_phy`` are clocked from a late
 leaf of the ``clk_sdram`` tree. This is not an SDC exception, and the sign-off

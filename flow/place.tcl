@@ -56,6 +56,82 @@ set keepout_x [expr {[$core xMax] - round($keepout_size * $dbu)}]
 set keepout_y [expr {[$core yMax] - round($keepout_size * $dbu)}]
 odb::dbBlockage_create $block [expr {$keepout_x - $margin}] [expr {$keepout_y - $margin}] [$core xMax] [$core yMax]
 
+# DISPLAY OUTPUT CELLS
+
+# Each display output's DDR mux stands in the row beside its pad, with its
+# select mux west of it, so that every output has the same short wire into its
+# pad and the same input slew there. disp_clk's delay line continues the row
+# westward from its select mux. Placed by the netlist's own connections.
+set display_rows {}
+foreach row [$block getRows] {
+  lappend display_rows $row
+}
+
+proc row_at {y} {
+  foreach row $::display_rows {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  error "No row at y $y"
+}
+
+proc place_west_of {inst x_right row} {
+  set site_width [[$row getSite] getWidth]
+  set origin_x [lindex [$row getOrigin] 0]
+  set x [expr {$x_right - [[$inst getMaster] getWidth]}]
+  set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  return $x
+}
+
+proc driver_inst {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  error "No driver on [[$iterm getNet] getName]"
+}
+
+set display_cells {}
+foreach mux [get_cells {u_scanout.u_display.g_output*.u_mux u_scanout.u_display.u_clock_mux}] {
+  set inst [$block findInst [get_full_name $mux]]
+  set pad ""
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} { set pad $iterm }
+  }
+  if {$pad eq ""} {
+    error "No pad on [$inst getName]"
+  }
+  lassign [$pad getAvgXY] ok pad_x pad_y
+  set row [row_at $pad_y]
+  set x [place_west_of $inst [$core xMax] $row]
+  set select [driver_inst [$inst findITerm S]]
+  set x [place_west_of $select $x $row]
+  lappend display_cells $inst $select
+  if {[$inst getName] eq "u_scanout.u_display.u_clock_mux"} {
+    set stage [driver_inst [$select findITerm A0]]
+    while {[string match *u_clock_delay* [$stage getName]]} {
+      set x [place_west_of $stage $x $row]
+      lappend display_cells $stage
+      set stage [driver_inst [$stage findITerm A]]
+    }
+  }
+}
+foreach inst $display_cells {
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      error "Display cell [$inst getName] lands on a placement blockage"
+    }
+  }
+}
+set_dont_touch [get_cells [lmap inst $display_cells { $inst getName }]]
+puts "Display outputs: [llength $display_cells] cells placed beside their pads"
+
 # GLOBAL PLACEMENT
 
 if {[catch {global_placement -timing_driven -density $place_density} message]} {

@@ -3,7 +3,7 @@
 set design hamlet_fbdec
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/hamlet_fbdec.v"}]
-set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/layout.sdc"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set shift_sdc_file constraints/shift.sdc
 set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 

@@ -1,6 +1,8 @@
 // Display timing, line buffer read and 12-bit DDR panel output, pixel clock.
 module scanout_display #(
-  parameter int CLOCK_DELAY_STAGES = 13
+  parameter int CLOCK_DELAY_LONG = 12,      // delay cells of about 0.25 ns fast, 0.6 ns slow
+  parameter int CLOCK_DELAY_MEDIUM = 1,     // about 0.13 ns fast, 0.3 ns slow
+  parameter int CLOCK_DELAY_SHORT = 1       // about 0.09 ns fast, 0.2 ns slow
 ) (
   input  logic             clk_pixel,
   input  logic             rst_pixel_n,
@@ -277,7 +279,6 @@ module scanout_display #(
   logic        low_hsync_reg;
   logic        high_vsync_reg;
   logic        low_vsync_reg;
-  logic        clock_on_reg;
 
   always_ff @(negedge clk_pixel or negedge rst_pixel_n) begin
     if (!rst_pixel_n) begin
@@ -299,76 +300,76 @@ module scanout_display #(
       low_de_reg <= 1'b0;
       low_hsync_reg <= 1'b0;
       low_vsync_reg <= 1'b0;
-      clock_on_reg <= 1'b0;
     end else begin
       low_half_reg <= {green[3:0], blue};
       low_de_reg <= active_d_reg;
       low_hsync_reg <= hsync_d_reg;
       low_vsync_reg <= vsync_d_reg;
-      clock_on_reg <= 1'b1;
     end
   end
 
   // DDR OUTPUT MUXES
-  // Data, strobes and the forwarded clock pass the same mux cell, so they leave with
-  // matched delays. The data muxes switch on clk_pixel, the clock mux on clk_pixel
-  // after the delay line, which centres both panel edges in the data.
-  // In test mode both halves of disp_data[3:0] carry the scan chain ends, so the
-  // scan outputs pass the same DDR muxes and the display ports stay matched.
-  logic [11:0] low_half;
-  logic [11:0] high_half;
+  // Every output, disp_clk included, is a select mux and a DDR mux of the same cells, placed beside its pad.
+  // In test mode the data and strobe selects are held low, so the outputs show only their rising-edge registers
+  // and disp_data[3:0] the scan chain ends, and nothing reaches a pad from a falling edge.
+  logic [14:0] low_out;
+  logic [14:0] high_out;
+  logic [14:0] panel_out;
+  logic [14:0] out_select;
 
-  assign low_half[11:4] = low_half_reg[11:4];
-  assign high_half[11:4] = high_half_reg[11:4];
-  assign low_half[3:0] = test_mode ? scan_out : low_half_reg[3:0];
-  assign high_half[3:0] = test_mode ? scan_out : high_half_reg[3:0];
+  assign low_out[3:0] = test_mode ? scan_out : low_half_reg[3:0];
+  assign low_out[11:4] = low_half_reg[11:4];
+  assign low_out[14:12] = {low_vsync_reg, low_hsync_reg, low_de_reg};
+  assign high_out = {high_vsync_reg, high_hsync_reg, high_de_reg, high_half_reg};
 
-  for (genvar i = 0; i < 12; i++) begin : g_data_mux
+  for (genvar i = 0; i < 15; i++) begin : g_output
+    clock_mux u_select (
+      .clk_functional (clk_pixel),
+      .clk_test       (1'b0),
+      .select_test    (test_mode),
+      .clk_out        (out_select[i])
+    );
+
     (* keep, dont_touch = "true" *)
-    sg13g2_mux2_2 u_cell (
-      .A0 (low_half[i]),
-      .A1 (high_half[i]),
-      .S  (clk_pixel),
-      .X  (disp_data[i])
+    sg13g2_mux2_2 u_mux (
+      .A0 (low_out[i]),
+      .A1 (high_out[i]),
+      .S  (out_select[i]),
+      .X  (panel_out[i])
     );
   end
 
-  (* keep, dont_touch = "true" *)
-  sg13g2_mux2_2 u_de_mux (
-    .A0 (low_de_reg),
-    .A1 (high_de_reg),
-    .S  (clk_pixel),
-    .X  (disp_de)
-  );
+  assign disp_data = panel_out[11:0];
+  assign disp_de = panel_out[12];
+  assign disp_hsync = panel_out[13];
+  assign disp_vsync = panel_out[14];
 
-  (* keep, dont_touch = "true" *)
-  sg13g2_mux2_2 u_hsync_mux (
-    .A0 (low_hsync_reg),
-    .A1 (high_hsync_reg),
-    .S  (clk_pixel),
-    .X  (disp_hsync)
-  );
-
-  (* keep, dont_touch = "true" *)
-  sg13g2_mux2_2 u_vsync_mux (
-    .A0 (low_vsync_reg),
-    .A1 (high_vsync_reg),
-    .S  (clk_pixel),
-    .X  (disp_vsync)
-  );
-
+  // The delay line puts each disp_clk edge into the half that the clk_pixel edge of the same name opens. In test
+  // mode disp_clk follows the scan clock without it.
   logic clk_pixel_delayed;
+  logic clock_select;
 
-  delay_line #(.STAGES(CLOCK_DELAY_STAGES)) u_clock_delay (
+  delay_line #(
+    .LONG_STAGES   (CLOCK_DELAY_LONG),
+    .MEDIUM_STAGES (CLOCK_DELAY_MEDIUM),
+    .SHORT_STAGES  (CLOCK_DELAY_SHORT)
+  ) u_clock_delay (
     .in  (clk_pixel),
     .out (clk_pixel_delayed)
+  );
+
+  clock_mux u_clock_select (
+    .clk_functional (clk_pixel_delayed),
+    .clk_test       (clk_pixel),
+    .select_test    (test_mode),
+    .clk_out        (clock_select)
   );
 
   (* keep, dont_touch = "true" *)
   sg13g2_mux2_2 u_clock_mux (
     .A0 (1'b0),
-    .A1 (clock_on_reg),
-    .S  (clk_pixel_delayed),
+    .A1 (1'b1),
+    .S  (clock_select),
     .X  (disp_clk)
   );
 
