@@ -25,7 +25,7 @@ FORCE:
 
 # LAYOUT STAGES
 
-FLOW_COMMON := flow/settings.tcl constraints/layout.sdc constraints/func.sdc constraints/board.tcl
+FLOW_COMMON := flow/settings.tcl constraints/func.sdc constraints/board.tcl
 
 $(LAYOUT_DIR)/1_floorplan.sig: $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) FORCE
 	@$(SIGN)
@@ -224,16 +224,17 @@ signoff:
 signoff-frozen: $(LAYOUT_DIR)/final.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) check-floorplan four-state scan-shift clock-report || status=1; \
+	$(MAKE) check-floorplan four-state scan-shift clock-report check-views equivalence || status=1; \
 	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
 
 # The ECO's own checks: the instance count against the start layout, the proof of its netlist against the one
-# synthesized from the patched RTL, the chains and the four-state run on its netlist, and its clock report.
+# synthesized from the patched RTL, the readback of its views, the chains and the four-state run on its netlist,
+# and its clock report.
 signoff-eco: eco eco-views
 	status=0; \
 	signoff run signoff/hamlet_fbdec_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) check-eco equivalence-eco || status=1; \
+	$(MAKE) check-eco equivalence-eco check-eco-views || status=1; \
 	$(MAKE) scan-shift four-state CHECK_NETLIST=$(ECO_LAYOUT)/final.v || status=1; \
 	LAYOUT_DIR=$(ECO_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl || status=1; \
 	exit $$status
@@ -252,12 +253,13 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 
 .PHONY: ci
 # The ECO's patched RTL and testbench are built and run too, so that the patch keeps applying.
-# The placed netlist is proved equal to the RTL by the sign-off command's rtl check, and equal to the synthesized
-# netlist by the equivalence tool. The equivalence tool's own proof of the synthesized netlist against the RTL
-# (make equivalence) ends undecided on the lanes' table RAM address logic, and stays an open item.
+# The synthesized netlist is proved equal to the RTL by the equivalence tool, unit by unit and then flat against
+# the units, and the placed netlist equal to the synthesized one; the sign-off command's rtl check also proves the
+# placed netlist against the RTL.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place
+	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --only rtl -D layout_def=$(LAYOUT_DIR)/6_place.def --out build/signoff/ci-rtl
 	$(MAKE) equivalence-layout EQ_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/signoff/early
