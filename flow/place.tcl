@@ -141,9 +141,13 @@ if {[catch {global_placement -timing_driven -density $place_density} message]} {
 
 # SCAN CHAINS
 
-# Flops are taken clock root by clock root, each root in a serpentine order
-# over strips of the core from north to south, where the scan inputs enter,
-# and the whole list is cut into equal chains.
+# Flops are taken clock subtree by subtree, each in a serpentine order over
+# strips of the core from north to south, where the scan inputs enter, and the
+# whole list is cut into equal chains. A clock gate starts a subtree of its
+# own: a link between a lane's gated tree and the free core tree carries their
+# skew, which sign-off read up to 0.25 ns larger than the layout's extraction
+# and which failed hold in shift on 20 such links (run r15), so the chains
+# change subtree only a few times, through a lockup latch.
 set db [ord::get_db]
 set strip [expr {round($scan_strip_height * $dbu)}]
 
@@ -154,8 +158,8 @@ proc net_driver {net} {
   return ""
 }
 
-# Follows a clock pin back through buffers, inverters and clock gates to the
-# root of its tree, counting inversions.
+# Follows a clock pin back through buffers and inverters to the clock gate or
+# mux that drives its subtree, counting inversions.
 proc clock_root {iterm} {
   set net [$iterm getNet]
   set start [$net getName]
@@ -171,8 +175,6 @@ proc clock_root {iterm} {
     if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
       set input [[$driver getInst] findITerm A]
       if {[string match sg13g2_inv_* $name]} { incr inversions }
-    } elseif {$name eq $::clock_gate_master || $name eq "sg13g2_lgcp_1"} {
-      set input [[$driver getInst] findITerm CLK]
     } else {
       break
     }
