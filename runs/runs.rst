@@ -144,7 +144,52 @@ otherwise. Area is the standard cell area without macros and pads.
      - 80,593 without fill (144 added)
      - 1.44
 
+   * - r13 sdram_dq pad load against the kit's pads
+     - 7602eaa
+     - a study of the kit's I/O Liberty, no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - r14 equivalence of the synthesized netlist, unit by unit
+     - working tree after 7602eaa
+     - synthesis and proof (15 jobs, 212 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,027 flat and the units build
+     - n/a
+
+   * - r15 display output stage and scan stitching, trials A to E
+     - working tree after 429cef9; trial E at the commit that records it
+     - finish; slack and electrical checks only
+     - +0.172 fast display setup (trial E); func slow +0.597
+     - 0 (trial E); -0.29 shift fast hold in trial B (20 scan links)
+     - +0.187 slow display hold, +0.082 shift fast (trial E)
+     - 0
+     - not run
+     - see record
+     - not taken
+
+   * - r16 ECO timing repair on r11's database
+     - b2426c5
+     - ECO and finish; slack, frozen, routing, antenna, electrical, placement
+     - func slow +0.404
+     - not taken
+     - +0.061
+     - 0
+     - 0 router markers
+     - 80,817 instances, 196 changed
+     - not taken
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
-r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst, r12_eco_signoff.rst.
+r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst, r12_eco_signoff.rst,
+r13_sdram_dq_pad_load.rst, r14_equivalence_rtl.rst, r15_display_output_stage.rst, r16_eco_repair.rst.
