@@ -327,7 +327,7 @@ puts "Clamp repair: [llength $clamp_paths] paths under $clamp_setup_margin ns, [
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # The repair only sizes and buffers, but places a grown cell where it fits,
@@ -345,8 +345,9 @@ for {set round 1} {$round <= $clamp_repair_rounds} {incr round} {
   set returned 0
   foreach entry $fixed_cells {
     set inst [lindex $entry 0]
-    lassign [dict get $before [$inst getName]] master location
-    if {[$inst getLocation] ne $location} {
+    lassign [dict get $before [$inst getName]] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst setOrient $orient
       $inst setLocation {*}$location
       incr returned
     }
