@@ -933,8 +933,10 @@ Test
 
 The design has full scan. Every flop except the first stage of each
 synchronizer is a scan flop, and the flops are stitched by location after
-global placement into four chains of about equal length. A chain crosses from
-one clock tree to another only through a lockup latch. In test mode
+global placement into four chains of about equal length, one clock subtree
+after another (each clock gate starts a subtree of its own, since a link
+between a gated and a free subtree carries their skew). A chain crosses from
+one subtree to another only through a lockup latch. In test mode
 ``host_data[3:0]`` are the scan inputs and ``disp_data[3:0]`` the scan
 outputs, through the low-half input of their DDR muxes, whose selects test
 mode holds low. ``scan_en`` drives a buffer

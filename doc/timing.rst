@@ -310,19 +310,24 @@ edge falls one chain delay after the data change. Setup is checked from the
 same name, and hold to the edge before it. The port checks replace the minimum and
 maximum delay bounds on the chain that earlier runs carried.
 
-Static timing of the placed design with the tree (run r08, flow estimates)
-gives the chain of 13 sg13g2_dlygate4sd3_1 cells about 3.2 ns at the fast
-corner and 8.2 ns at the slow corner. The falling edge of the output pad is
-about 1.3 ns faster than its rising edge at the fast corner, so the falling
-``disp_clk`` edge comes early against a rising data bit there. With 13 cells
-sign-off timing of r08 has the fast corner miss setup by 0.16 ns (8 of 52
-endpoints) and meets hold at the slow corner and both checks at the typical
-corner. The flow's estimates after the tree gave the slow corner's hold about
-0.1 ns, and one cell more or less moves about 0.25 ns from one check to the
-other. The window therefore stays open by a few tenths of a nanosecond. A
-chain with a separate, shorter delay for the falling edge would not help,
-because the same falling edge is early at the fast corner and late at the
-slow corner.
+In r08 to r12 the chain had 13 sg13g2_dlygate4sd3_1 cells, and the falling
+``disp_clk`` edge missed setup at the fast corner by 0.12 to 0.16 ns. Two
+things made that edge short. The output pad's falling edge is about 0.9 ns
+faster than its rising edge at the fast corner, and the ``clk_pixel`` input
+pad's falling edge about 0.6 ns slower than its rising edge at the slow
+corner, so the falling edge loses setup at one corner and hold at the other.
+And the placer left the data muxes up to 900 um from their pads, so the data
+bits came later than the strobes. Every output's two mux cells now stand
+beside its pad, and the chain is 12 long cells, one medium and one short
+(specification, section Display delay chain). Sign-off of run r15 (trial E)
+reads +0.172 ns of setup at the fast corner and +0.187 ns of hold at the slow
+corner for the falling edge, and more than 0.5 ns on both sides for the
+rising edge.
+
+The layout's own session, with both corners loaded, reads the display hold
+at the slow corner about 0.7 ns worse than sign-off, because the forwarded
+clock's latency then mixes the corners. The flow does not use its display
+figures, and the display cells are dont_touch, so its repair leaves them.
 
 Results
 =======
