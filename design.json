@@ -94,7 +94,8 @@
    "+test=reset_core +seed=1",
    "+test=reset_sdram +seed=1",
    "+test=reset_pixel +seed=1",
-   "+test=reset_all +seed=1"
+   "+test=reset_all +seed=1",
+   "+test=test_mode +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

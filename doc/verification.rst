@@ -194,11 +194,24 @@ took 32.9 s together, four at a time on the same loaded machine.
      - 6
      - pass
      - 2.30
+   * - test_mode
+     - ``test_mode`` high, the functional clocks still and ``clk_core`` at the
+       20 MHz scan rate, with ``clk_ring`` a copy of it for the ring master.
+       After ``rst_n``, 40 cycles with ``scan_en`` high, then capture cycles
+       in which the ring programs the test frame and starts scan-out.
+       ``disp_clk`` must show the level of ``clk_core`` 20 ns into each half
+       cycle, ``disp_data[3:0]`` (the scan chain ends, tie cells in the RTL)
+       must read 0, a display output may change only within 15 ns after a
+       rising ``clk_core`` edge (the shift output budget), and the panel
+       receiver must see two whole frames and judge their timing.
+     -
+     - pass
+     - 0.06
 
 Frames
 ------
 
-Three frames are used. The panel timing is the reset value of the
+Four frames are used. The panel timing is the reset value of the
 timing registers (1024 x 600, 625 lines of 26.67 us, 16.7 ms a frame). The
 small frame has H_ACTIVE 64, H_TOTAL 96, H_SYNC 72 to 80, V_ACTIVE 32,
 V_TOTAL 56, V_SYNC 40 to 42 and GUARD 12, so a line lasts 2.13 us and a frame
@@ -207,6 +220,10 @@ V_TOTAL 56, V_SYNC 40 to 42 and GUARD 12, so a line lasts 2.13 us and a frame
 192, H_TOTAL 208, H_SYNC 196 to 204, V_ACTIVE 48, V_TOTAL 51, V_SYNC 49 to 50
 and GUARD 12. Its line lasts 4.62 us, and the fetch of 192 pixels (bursts of
 128 and 64 words, about 2.05 us) takes nearly half of every active line.
+The test frame has H_ACTIVE 32, H_TOTAL 48, H_SYNC 36 to 40, V_ACTIVE 4,
+V_TOTAL 6, V_SYNC 4 to 5 and GUARD 1, so that a frame of 288 scan clocks
+(14.4 us) shows every strobe. The SDRAM is not initialized within the run,
+so every active line is late and shown with ``disp_data`` 0.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +251,10 @@ and GUARD 12. Its line lasts 4.62 us, and the fetch of 192 pixels (bursts of
    * - raster, reset_pixel
      - small frame
      - Several whole frames must be seen and checked.
+   * - test_mode
+     - test frame
+     - Whole frames must be seen within a few dozen microseconds of scan
+       clocks.
    * - reset_host, reset_core, reset_sdram, reset_all
      - small frame
      - A tile for tile row 0 is held while the fetch line is in the last
@@ -471,6 +492,11 @@ Known weaknesses
   11, 12 and 11 of them for good at seeds 1 to 3. Other frames stalled 0 to 10
   of 40 (H_ACTIVE 160 to 1024), so the catch depends on the frame, and twelve
   tiles are a sample, not a proof.
+* The test_mode run sees ``disp_data`` only at 0, so that the data halves
+  holding their rising-edge registers in test mode are checked on the
+  strobes alone. It shifts no pattern, because the RTL has no chains, and it
+  cannot tell the direct domain resets of test mode from the synchronized
+  ones.
 
 Mutants
 -------
@@ -541,6 +567,32 @@ event while the bit is already set, ``tile_words`` not loaded in the parser's
 check state (only the lane choice and waiting time change), and ``phy_dq``
 loaded in every cycle (the output enable loads with it, so the pads never
 drive a changed value).
+
+On the current RTL the check caught 25 of 30 of the fixed draw again. One
+survivor was the ``test_mode`` pad read as 0, which no run could see, since
+every run held ``test_mode`` low. The test_mode run was added for it. With
+the pad's input tied to 0 in a scratch copy of the RTL, the run failed with
+``disp_clk is 0 with clk_core 1`` at each of its 2,015 rising edges and
+``0 display frames in 50.0 us of scan-out in test mode``. Its other checks
+were each seen to fail on a bad input of their own:
+
+* with the scan chain ends tied high, ``scan outputs disp_data[3:0] read
+  1111`` in every half cycle;
+* with the test mode selects of the display output muxes held high instead
+  of low, ``display output changed 25.000 ns after the rising clk_core edge``
+  67 times, and the panel receiver reported ``sync or de changed between the
+  two edges of one pixel``.
+
+The unchanged RTL passed the run in the simulator at seed 1 (91.8 us
+simulated), and workload and reset_pixel still passed there.
+
+In the sign-off's bench and mutation checks (``--only bench,mutants -j 2``)
+all twelve runs passed, and the test_mode run took 0.06 s in the bench that
+check built. The mutation check caught 26 of 30 of the fixed draw (86.7%,
+against at least 85%) and 17 of 20 of the control draw (85%). The test_mode
+run caught the pad mutant and, in the control draw, the ring's write of
+H_TOTAL held off. The survivors are the four of the fixed draw and the three
+of the control draw described above.
 
 ECO
 ===
