@@ -200,8 +200,9 @@ took 32.9 s together, four at a time on the same loaded machine.
        After ``rst_n``, 40 cycles with ``scan_en`` high, then capture cycles
        in which the ring programs the test frame and starts scan-out.
        ``disp_clk`` must show the level of ``clk_core`` 20 ns into each half
-       cycle, ``disp_data[3:0]`` (the scan chain ends, tie cells in the RTL)
-       must read 0, a display output may change only within 15 ns after a
+       cycle, ``disp_data[3:0]`` (the scan chain ends, tie cells in the RTL
+       and flops in a scan netlist) must be known, a display output may
+       change only within 15 ns after a
        rising ``clk_core`` edge (the shift output budget), and the panel
        receiver must see two whole frames and judge their timing.
      -
@@ -576,8 +577,11 @@ the pad's input tied to 0 in a scratch copy of the RTL, the run failed with
 ``0 display frames in 50.0 us of scan-out in test mode``. Its other checks
 were each seen to fail on a bad input of their own:
 
-* with the scan chain ends tied high, ``scan outputs disp_data[3:0] read
-  1111`` in every half cycle;
+* a first form of the run required the scan chain ends to read 0, which
+  holds only in the RTL, where they are tie cells. The gate-level simulation
+  of the ECO's routed netlist in run r18 failed it (``scan outputs
+  disp_data[3:0] read 0010``, a chain end on a flop that resets to 1), so the
+  run now requires only that they are known;
 * with the test mode selects of the display output muxes held high instead
   of low, ``display output changed 25.000 ns after the rising clk_core edge``
   67 times, and the panel receiver reported ``sync or de changed between the
