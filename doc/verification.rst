@@ -581,7 +581,11 @@ were each seen to fail on a bad input of their own:
   holds only in the RTL, where they are tie cells. The gate-level simulation
   of the ECO's routed netlist in run r18 failed it (``scan outputs
   disp_data[3:0] read 0010``, a chain end on a flop that resets to 1), so the
-  run now requires only that they are known;
+  run now requires only that they are known. The gate-level simulation of
+  the frozen routed netlist then failed the panel receiver's blanking check
+  (``display data not zero in blanking``) for the same reason, so in this
+  run the receiver leaves bits 3:0, which test mode gives to the scan
+  outputs, out of its data checks;
 * with the test mode selects of the display output muxes held high instead
   of low, ``display output changed 25.000 ns after the rising clk_core edge``
   67 times, and the panel receiver reported ``sync or de changed between the
