@@ -187,17 +187,21 @@ Board
   that load plus their own 0.39 pF, which lies 3.9% beyond the end of their
   delay tables, so their output delays at 10 pF are an extrapolation.
 - ``sdram_clk`` is the ``clk_sdram`` pad's clock sent straight out through an
-  output pad ahead of the clock tree. The read capture flops sit on a late
-  leaf of about 2.85 ns at the slow corner (run r04).
-- ``disp_clk`` is ``clk_pixel`` through a delay line of 13 delay cells, and
-  data and clock leave through the same mux and pad type. The falling
-  ``disp_clk`` edge keeps a miss of a few tenths of a nanosecond against the
-  panel's 1.5 ns setup at the fast corner or hold at the slow corner (run
-  r08), so the panel link has slightly less margin than the specification
-  asks for.
+  output pad ahead of the clock tree. The read capture flops sit on two late
+  leaves, 2.81 and 3.32 ns over the ``clk_sdram`` mean of 2.30 ns in the
+  layout's own estimate (layout of run r17).
+- ``disp_clk`` is ``clk_pixel`` through a delay line of 12 long, one medium
+  and one short delay cell, and every display output, ``disp_clk`` included,
+  leaves through a select mux and a DDR mux beside its pad and the same pad
+  type. Sign-off of run r17 reads the panel window met at every corner, with
+  +0.172 ns of setup at the fast corner and +0.187 ns of hold at the slow
+  corner on the falling ``disp_clk`` edge. That is the board's whole margin
+  beyond the specification's 1.5 ns setup and hold, so board skew between
+  ``disp_clk`` and the data must stay within it.
 - ``test_mode`` and ``scan_en`` must be tied low on the board. In test mode
   ``host_data[3:0]`` are the scan inputs and ``disp_data[3:0]`` the scan
-  outputs of the four chains, and every domain runs on ``clk_core``.
+  outputs of the four chains, every domain runs on ``clk_core``, and
+  ``disp_clk`` follows it.
 - Chip select and clock enable of the SDRAM are tied on the board.
 
 Power
@@ -205,8 +209,8 @@ Power
 
 The core is fed only from the two VDD and two VSS pads, through a TopMetal1
 and TopMetal2 ring and straps, with Metal5 straps over every SRAM. The static
-drop passed sign-off's 3% limit on both rails at the workload's power (run
-r07). The IO supplies IOVDD and IOVSS are joined by pad abutment.
+drop passed sign-off's 3% limit on both rails at the workload's power, with
+1.05% (12.6 mV) on the worse rail at 105 mW (run r17). The IO supplies IOVDD and IOVSS are joined by pad abutment.
 
 What is not signed off
 ======================
