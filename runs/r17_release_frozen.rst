@@ -101,5 +101,5 @@ equivalent). The make target still exits 1 on the verdict.
 
 Not run in the whole sign-off: the extra rule sets of the kit's deck. They
 ran in the background on this GDS with ``make signoff-extra``
-(started with the whole run, it had not finished after 2 hours 40 minutes, when this record was written; see the README for its last state). The picture runs/pictures/routed.png is this run's routed
+(started with the whole run, it had not finished after 2 hours 40 minutes, and it still had not finished after 3 hours 20 minutes, when the release was recorded). The picture runs/pictures/routed.png is this run's routed
 layout with the placement density shown.

@@ -10,21 +10,21 @@ hamlet_fbdec,bench_mpixel_s,28.68
 hamlet_fbdec,bench_mpixel_s_per_lane,9.561
 hamlet_fbdec,bench_refresh_count,24
 hamlet_fbdec,bench_refresh_longest_gap,1060
-hamlet_fbdec,cell_area_um2,1.43599e+06
+hamlet_fbdec,cell_area_um2,1.40231e+06
 hamlet_fbdec,core_area_um2,4.41454e+06
 hamlet_fbdec,decode_mpixel_s_per_lane,9.56
 hamlet_fbdec,die_area_um2,7.9524e+06
-hamlet_fbdec,excepted_endpoints,94241
-hamlet_fbdec,exceptions,18
-hamlet_fbdec,hold_slack_ns,0.0613
+hamlet_fbdec,excepted_endpoints,94238
+hamlet_fbdec,exceptions,17
+hamlet_fbdec,hold_slack_ns,0.055727
 hamlet_fbdec,max_delays_ns,111.75
 hamlet_fbdec,multicycles,0
 hamlet_fbdec,period_ns,8.695
-hamlet_fbdec,power_mw,106.001
-hamlet_fbdec,setup_slack_ns,-0.979963
-hamlet_fbdec,synth_cells,65868
-hamlet_fbdec,timed_endpoints,80717
-hamlet_fbdec,wire_length_um,4.9582e+06
+hamlet_fbdec,power_mw,105.039
+hamlet_fbdec,setup_slack_ns,0.171714
+hamlet_fbdec,synth_cells,64710
+hamlet_fbdec,timed_endpoints,80719
+hamlet_fbdec,wire_length_um,5.18235e+06
 hamlet_fbdec_eco,bench_bits_per_pixel,8.86
 hamlet_fbdec_eco,bench_cycles,12317
 hamlet_fbdec_eco,bench_delta_mpixel_s,40.51
@@ -36,18 +36,18 @@ hamlet_fbdec_eco,bench_mpixel_s,28.68
 hamlet_fbdec_eco,bench_mpixel_s_per_lane,9.561
 hamlet_fbdec_eco,bench_refresh_count,24
 hamlet_fbdec_eco,bench_refresh_longest_gap,1060
-hamlet_fbdec_eco,cell_area_um2,1.43773e+06
+hamlet_fbdec_eco,cell_area_um2,1.40447e+06
 hamlet_fbdec_eco,core_area_um2,4.41454e+06
 hamlet_fbdec_eco,decode_mpixel_s_per_lane,9.56
 hamlet_fbdec_eco,die_area_um2,7.9524e+06
-hamlet_fbdec_eco,excepted_endpoints,94241
-hamlet_fbdec_eco,exceptions,18
-hamlet_fbdec_eco,hold_slack_ns,0.06129
+hamlet_fbdec_eco,excepted_endpoints,94238
+hamlet_fbdec_eco,exceptions,17
+hamlet_fbdec_eco,hold_slack_ns,0.05585
 hamlet_fbdec_eco,max_delays_ns,111.75
 hamlet_fbdec_eco,multicycles,0
 hamlet_fbdec_eco,period_ns,8.695
-hamlet_fbdec_eco,power_mw,106.016
-hamlet_fbdec_eco,setup_slack_ns,-0.979984
-hamlet_fbdec_eco,synth_cells,66027
-hamlet_fbdec_eco,timed_endpoints,80717
-hamlet_fbdec_eco,wire_length_um,4.96706e+06
+hamlet_fbdec_eco,power_mw,105.056
+hamlet_fbdec_eco,setup_slack_ns,0.171696
+hamlet_fbdec_eco,synth_cells,64654
+hamlet_fbdec_eco,timed_endpoints,80719
+hamlet_fbdec_eco,wire_length_um,5.19128e+06
