@@ -52,9 +52,8 @@ serve a timer that reads the routed netlist with its SPEF. A system model
 built on the Liberty view takes the port budgets from the interface document
 (hamlet-fbdec interface, section Ports) instead.
 
-We built the views of both databases with these targets on the routed
-databases of runs r11 (frozen) and r12 (ECO), with the GDS and the
-synthesized netlists of those runs, in about 1.5 minutes each.
+The views of both databases were built with these targets in the release
+sign-off run r19, on its routed databases, GDS and synthesized netlists.
 
 Readback of the views
 ---------------------
@@ -86,10 +85,11 @@ tolerance lies below the smallest setup uncertainty of the constraints
 
 .. include:: view_readback.rst
 
-On the databases of r11 and r12 every view passes at every corner. The
-views' delay arcs lie about 0.03 ns above the netlist's, the setup of their
-inputs 0.13 ns above, and their display arcs up to 0.16 ns above, so the
-views are slightly pessimistic throughout. Twelve of the 72 signal ports are
+On the databases of r19 every view passes at every corner. The views'
+delay arcs lie about 0.03 ns above the netlist's, the setup of their inputs
+0.13 ns above, their display outputs up to 0.16 ns above and the late
+``disp_clk`` delay up to 0.18 ns above, so the views are slightly
+pessimistic throughout. Twelve of the 72 signal ports are
 sampled, and the scan shift mode has no Liberty view to read back. The
 netlist session reads the nominal SPEF of the views, not sign-off's scaled
 extraction, so its figures are not the slacks of the pad list below.
@@ -189,11 +189,11 @@ Board
 - ``sdram_clk`` is the ``clk_sdram`` pad's clock sent straight out through an
   output pad ahead of the clock tree. The read capture flops sit on two late
   leaves, 2.81 and 3.32 ns over the ``clk_sdram`` mean of 2.30 ns in the
-  layout's own estimate (layout of run r17).
+  layout's own estimate (layout of run r19).
 - ``disp_clk`` is ``clk_pixel`` through a delay line of 12 long, one medium
   and one short delay cell, and every display output, ``disp_clk`` included,
   leaves through a select mux and a DDR mux beside its pad and the same pad
-  type. Sign-off of run r17 reads the panel window met at every corner, with
+  type. Sign-off of run r19 reads the panel window met at every corner, with
   +0.172 ns of setup at the fast corner and +0.187 ns of hold at the slow
   corner on the falling ``disp_clk`` edge. That is the board's whole margin
   beyond the specification's 1.5 ns setup and hold, so board skew between
@@ -210,7 +210,7 @@ Power
 The core is fed only from the two VDD and two VSS pads, through a TopMetal1
 and TopMetal2 ring and straps, with Metal5 straps over every SRAM. The static
 drop passed sign-off's 3% limit on both rails at the workload's power, with
-1.05% (12.6 mV) on the worse rail at 105 mW (run r17). The IO supplies IOVDD and IOVSS are joined by pad abutment.
+1.05% (12.6 mV) on the worse rail at 105 mW (run r19). The IO supplies IOVDD and IOVSS are joined by pad abutment.
 
 What is not signed off
 ======================

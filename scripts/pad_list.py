@@ -292,6 +292,7 @@ def main():
     sides = ring_order(pads)
     runs = {"frozen": read_run(arguments.frozen), "ECO": read_run(arguments.eco)}
     labels = {"frozen": arguments.frozen_run, "ECO": arguments.eco_run}
+    database_names = {label: f"{label} in run {run}" for label, run in labels.items()}
     items = {label: open_items(run) for label, run in runs.items()}
     constraints = {mode: runs["frozen"]["timing"][mode, "slow"]["constraints"] for mode in MODES}
     for label, run in runs.items():
@@ -305,9 +306,14 @@ def main():
         "not edited by hand.",
         "",
     ]
+    if labels["frozen"] == labels["ECO"]:
+        made_by = (f"run {labels['frozen']} (frozen design, verdict {runs['frozen']['verdict']}; ECO, verdict "
+                   f"{runs['ECO']['verdict']})")
+    else:
+        made_by = (f"run {labels['frozen']} (frozen design, verdict {runs['frozen']['verdict']}) and run "
+                   f"{labels['ECO']} (ECO, verdict {runs['ECO']['verdict']})")
     lines += [
-        f"Slacks are the worst of each pad in the sign-off reports of run {labels['frozen']} (frozen design, "
-        f"verdict {runs['frozen']['verdict']}) and run {labels['ECO']} (ECO, verdict {runs['ECO']['verdict']}), "
+        f"Slacks are the worst of each pad in the sign-off reports of {made_by}, "
         "in ns, as setup / hold. A clock pin and a pin held by case analysis show no slack, and a miss is marked "
         "and its open item listed below the tables.",
         "",
@@ -315,7 +321,7 @@ def main():
 
     misses = {}
     headers = ["Position", "Pad", "Along side (um)", "Cell", "Dir", "Clock or use", "Board figure (ns)",
-               f"{labels['frozen']} slow", f"{labels['frozen']} fast", f"{labels['ECO']} slow", f"{labels['ECO']} fast"]
+               "frozen slow", "frozen fast", "ECO slow", "ECO fast"]
     for mode, title in (("func", "Functional mode"), ("shift", "Scan shift (tester)")):
         lines += [title, "~" * len(title), ""]
         for side in SIDES:
@@ -337,7 +343,7 @@ def main():
                 cells = []
                 for label in ("frozen", "ECO"):
                     for corner in CORNERS:
-                        cells.append(slack_cell(labels[label], runs[label], mode, corner, port, items[label],
+                        cells.append(slack_cell(database_names[label], runs[label], mode, corner, port, items[label],
                                                 pad_misses))
                 misses.update(pad_misses)
                 commands = {entry["command"] for entry in constraints[mode].get(port, [])}
@@ -374,12 +380,12 @@ def main():
         for key, item in run_items.items():
             if key.startswith("electrical:"):
                 name, mode, corner_name = key.rsplit("/", 2)
-                group(name, f"{mode}/{corner_name}", labels[label], item.get("pending"))
+                group(name, f"{mode}/{corner_name}", database_names[label], item.get("pending"))
     if not grouped:
         lines.append("- no pad misses its timing or load in these runs")
     for key, entry in sorted(grouped.items()):
         reason = entry["reason"] if entry["reason"] else "not listed, so the run fails on it"
-        lines.append(f"- ``{key}`` ({', '.join(sorted(entry['corners']))}; runs "
+        lines.append(f"- ``{key}`` ({', '.join(sorted(entry['corners']))}; "
                      f"{' and '.join(sorted(entry['runs']))}): {reason}")
     lines += ["", f"The corner cells ({', '.join(f'``{name}``' for name in corners)}, sg13g2_Corner) are not pads. "
               "The SDRAM's chip select and clock enable have no pad: they are tied on the board.", ""]
