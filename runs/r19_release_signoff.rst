@@ -109,3 +109,14 @@ the background while this run went on; their outcome is given in the
 README's open items. The pad list and the view readback table in doc/ were
 generated from this run's reports. The routed picture runs/pictures/routed.png, made from
 r17's database, shows the same layout.
+
+A probe outside the sign-off: the sign-off antenna check cannot judge the
+inputs of the output and bidirectional pads, whose LEF has no
+ANTENNAGATEAREA, and the kit's antenna deck credits a protection diode even
+where only a higher metal joins it. We therefore ran the kit's antenna deck
+once on this run's frozen GDS, changed in a scratch copy so that a diode
+counts only where it is joined at or below the layer being judged. It read
+the whole layout (3.2 million gate polygons) in 86 minutes on 15 threads
+and reported no marker. The probe is not part of the make flow and was not
+seen to fail on a bad input, so it shows only that this stricter reading
+found nothing.
