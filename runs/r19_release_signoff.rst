@@ -104,9 +104,16 @@ after synthesis, layout and GDS, drc ended after 48 minutes and lvs after
 55; they bound its time.
 
 Not run in the whole sign-off: the extra rule sets of the kit's deck. They
-ran again with ``make signoff-extra`` on r17's GDS, of the same layout, in
-the background while this run went on; their outcome is given in the
-README's open items. The pad list and the view readback table in doc/ were
+ran with ``make signoff-extra`` on r17's GDS, which strmcmp found equal to
+this run's, in the background while this run went on, and passed::
+
+    PASS  drc          3 of 3 items passed, 16685 s
+      Number of DRC errors for maximum rule set: 0
+      KLayout DRC run for maximum ruleSet completed in 15909.73 seconds
+
+The maximum rule set alone took 4 hours 25 minutes on one thread, which is
+why the whole sign-off leaves it out. An earlier start of the same target
+was stopped unfinished after 3 hours 20 minutes. The pad list and the view readback table in doc/ were
 generated from this run's reports. The routed picture runs/pictures/routed.png, made from
 r17's database, shows the same layout.
 

@@ -217,7 +217,7 @@ otherwise. Area is the standard cell area without macros and pads.
      - 0
      - +0.056 (fast, sdram_dq); shift +0.082
      - 0
-     - clean (standard rule sets)
+     - clean, extra rule sets included
      - 77,251 placed; ECO 77,415 (232 changed)
      - 1.40
 
