@@ -53,7 +53,7 @@ built on the Liberty view takes the port budgets from the interface document
 (hamlet-fbdec interface, section Ports) instead.
 
 The views of both databases were built with these targets in the release
-sign-off run r19, on its routed databases, GDS and synthesized netlists.
+sign-off run r20 of the release commit, on its routed databases, GDS and synthesized netlists.
 
 Readback of the views
 ---------------------
@@ -85,7 +85,7 @@ tolerance lies below the smallest setup uncertainty of the constraints
 
 .. include:: view_readback.rst
 
-On the databases of r19 every view passes at every corner. The views'
+On the databases of r20 every view passes at every corner. The views'
 delay arcs lie about 0.03 ns above the netlist's, the setup of their inputs
 0.13 ns above, their display outputs up to 0.16 ns above and the late
 ``disp_clk`` delay up to 0.18 ns above, so the views are slightly
@@ -189,11 +189,11 @@ Board
 - ``sdram_clk`` is the ``clk_sdram`` pad's clock sent straight out through an
   output pad ahead of the clock tree. The read capture flops sit on two late
   leaves, 2.81 and 3.32 ns over the ``clk_sdram`` mean of 2.30 ns in the
-  layout's own estimate (layout of run r19).
+  layout's own estimate (layout of run r20).
 - ``disp_clk`` is ``clk_pixel`` through a delay line of 12 long, one medium
   and one short delay cell, and every display output, ``disp_clk`` included,
   leaves through a select mux and a DDR mux beside its pad and the same pad
-  type. Sign-off of run r19 reads the panel window met at every corner, with
+  type. Sign-off of run r20 reads the panel window met at every corner, with
   +0.172 ns of setup at the fast corner and +0.187 ns of hold at the slow
   corner on the falling ``disp_clk`` edge. That is the board's whole margin
   beyond the specification's 1.5 ns setup and hold, so board skew between
@@ -210,7 +210,7 @@ Power
 The core is fed only from the two VDD and two VSS pads, through a TopMetal1
 and TopMetal2 ring and straps, with Metal5 straps over every SRAM. The static
 drop passed sign-off's 3% limit on both rails at the workload's power, with
-1.05% (12.6 mV) on the worse rail at 105 mW (run r19). The IO supplies IOVDD and IOVSS are joined by pad abutment.
+1.05% (12.6 mV) on the worse rail at 105 mW (run r20). The IO supplies IOVDD and IOVSS are joined by pad abutment.
 
 What is not signed off
 ======================

@@ -221,9 +221,21 @@ otherwise. Area is the standard cell area without macros and pads.
      - 77,251 placed; ECO 77,415 (232 changed)
      - 1.40
 
+   * - r20 release 1.0, ``make signoff`` of the tagged commit itself
+     - 651a0fa (tag ``v1.0``)
+     - sign-off, frozen and ECO (both OPEN, pad load only)
+     - +0.172 (fast display outputs); func slow +0.597
+     - 0
+     - +0.056 (fast, sdram_dq); shift +0.082
+     - 0
+     - clean (standard rule sets; extra rule sets on r17's equal GDS)
+     - 77,251 placed; ECO 77,415 (232 changed)
+     - 1.40
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
 r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst, r12_eco_signoff.rst,
 r13_sdram_dq_pad_load.rst, r14_equivalence_rtl.rst, r15_display_output_stage.rst, r16_eco_repair.rst,
-r17_release_frozen.rst, r18_release_eco.rst, r19_release_signoff.rst.
+r17_release_frozen.rst, r18_release_eco.rst, r19_release_signoff.rst,
+r20_release_commit.rst.
