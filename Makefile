@@ -9,6 +9,12 @@ LAYOUT_THREADS ?= 8
 PYTHON_EXE ?= python3
 export LAYOUT_DIR LAYOUT_THREADS
 
+# CORE PERIOD
+# The constraints take the core period from CORE_PERIOD, 8.695 ns unless given.
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
+
 include tools/tools.mk
 
 # CONTENT SIGNATURES
@@ -88,7 +94,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sig $(LAYOUT_DIR)/final.odb
 # GDS, routed and synthesized netlists, LEF, Liberty for each corner (one session a corner), SPEF, and the SDC of
 # each mode. $(call write_views,LAYOUT FOLDER,SYNTHESIZED NETLIST) writes them to LAYOUT FOLDER/views.
 VIEW_CORNERS := slow typ fast
-VIEW_INPUTS := flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/board.tcl
+VIEW_INPUTS := flow/views.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc constraints/board.tcl
 write_views = rm -rf $(1)/views; \
 	mkdir -p $(1)/views; \
 	for corner in $(VIEW_CORNERS); do \
@@ -133,6 +139,17 @@ check-views: $(LAYOUT_DIR)/views/done scripts/check_views.tcl
 	rm -rf $(LAYOUT_DIR)/views/check
 	mkdir -p $(LAYOUT_DIR)/views/check
 	$(call check_views,$(LAYOUT_DIR))
+	tclsh scripts/check_sdc_period.tcl $(LAYOUT_DIR)/views/hamlet_fbdec_func.sdc $(HANDOFF_PERIOD) $(OTHER_PERIODS)
+
+# The func SDC of the hand-off views states this level's core period in every figure that follows it, and no
+# other level's.
+CORE_PERIODS := 8.695 7.692
+HANDOFF_PERIOD = $(or $(CORE_PERIOD),8.695)
+OTHER_PERIODS = $(filter-out $(HANDOFF_PERIOD),$(CORE_PERIODS))
+.PHONY: handoff-sdc
+handoff-sdc:
+	tclsh flow/handoff_sdc.tcl $(LAYOUT_DIR)/views
+	tclsh scripts/check_sdc_period.tcl $(LAYOUT_DIR)/views/hamlet_fbdec_func.sdc $(HANDOFF_PERIOD) $(OTHER_PERIODS)
 
 clock-report: $(LAYOUT_DIR)/final.odb
 	$(PNR_RUN) scripts/clock_report.tcl
@@ -200,6 +217,7 @@ check-eco-views: $(ECO_LAYOUT)/views/done scripts/check_views.tcl
 	rm -rf $(ECO_LAYOUT)/views/check
 	mkdir -p $(ECO_LAYOUT)/views/check
 	$(call check_views,$(ECO_LAYOUT))
+	tclsh scripts/check_sdc_period.tcl $(ECO_LAYOUT)/views/hamlet_fbdec_func.sdc 8.695 $(filter-out 8.695,$(CORE_PERIODS))
 
 # Added and changed instances against the whole design, from the two routed databases.
 check-eco: $(ECO_LAYOUT)/final.odb
@@ -265,5 +283,6 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place.def --out build/signoff/early
 	$(MAKE) check-floorplan
 	$(MAKE) four-state
+	$(MAKE) handoff-sdc
 	$(MAKE) eco-source
 	signoff run signoff/hamlet_fbdec_eco.toml --only design,bench --out build/signoff/ci-eco

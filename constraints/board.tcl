@@ -14,11 +14,3 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-
-# RESET
-
-# rst_n is asynchronous. It reaches the reset and soft reset synchronizers, and in test mode every domain reset.
-# Its assertion is bounded to one core period from the pin, with no hold check, because its release is timed by
-# the synchronizers.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

@@ -1,6 +1,11 @@
+# CORE PERIOD
+# The core clock, its setup uncertainty, the crossing bounds and the rst_n bound all follow this one figure. The
+# 115 MHz chip takes the default, and the 130 MHz grade sets its own as CORE_PERIOD in its flow and sign-off.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.695}]
+
 # CLOCKS
 
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_sdram -period 10.000 [get_ports clk_sdram]
 create_clock -name clk_pixel -period 22.222 [get_ports clk_pixel]
 create_clock -name clk_host -period 20.833 [get_ports clk_host]
@@ -11,7 +16,8 @@ create_clock -name clk_ring -period 100.000 [get_ports clk_ring]
 create_generated_clock -name sdram_clk -source [get_ports clk_sdram] -master_clock clk_sdram -combinational [get_ports sdram_clk]
 create_generated_clock -name disp_clk -source [get_ports clk_pixel] -master_clock clk_pixel -combinational [get_ports disp_clk]
 
-set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
+# 3% of the period, rounded to the picosecond
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks clk_core]
 set_clock_uncertainty -setup 0.300 [get_clocks {clk_sdram sdram_clk}]
 set_clock_uncertainty -setup 0.667 [get_clocks {clk_pixel disp_clk}]
 set_clock_uncertainty -setup 0.625 [get_clocks clk_host]
@@ -47,6 +53,14 @@ if {[llength $scan_data_pins] > 0} {
 }
 
 source constraints/board.tcl
+
+# RESET
+
+# rst_n is asynchronous. It reaches the reset and soft reset synchronizers, and in test mode every domain reset.
+# Its assertion is bounded to one core period from the pin, with no hold check, because its release is timed by
+# the synchronizers.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # HOST BUS
 
@@ -107,7 +121,7 @@ set_output_delay -clock clk_ring -min 0.000 [get_ports ring_out]
 
 # The functional clocks are asynchronous, and every crossing passes a synchronizer, a Gray-coded pointer or a word
 # held while its flag crosses. Each is bounded by the shorter of the two periods and has no hold check.
-set domain_periods {clk_core 8.695 clk_sdram 10.000 clk_pixel 22.222 clk_host 20.833 clk_ring 100.000}
+set domain_periods [list clk_core $core_period clk_sdram 10.000 clk_pixel 22.222 clk_host 20.833 clk_ring 100.000]
 dict for {source source_period} $domain_periods {
     dict for {destination destination_period} $domain_periods {
         if {$source eq $destination} {

@@ -17,6 +17,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/board.tcl
 
+# rst_n is asynchronous, and its release is timed by the synchronizers.
+set_false_path -hold -from [get_ports rst_n]
+
 # TESTER PINS
 
 # Scan inputs are host_data[3:0] and scan outputs disp_data[3:0]. Every other pin takes the same tester budget,

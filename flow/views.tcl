@@ -29,31 +29,7 @@ read_db $layout_dir/final.odb
 
 # CONSTRAINTS FOR THE VIEWS
 
-# Each mode's sign-off constraints are written with their source lines read
-# in, so that the SDC views stand alone. The timing model is written from a
-# func copy without the driving cells of the board, which would otherwise be
-# counted into every arc of the model.
-proc resolved_lines {file keep_drivers} {
-  set channel [open $file]
-  set lines {}
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
-      lappend lines {*}[resolved_lines $sourced $keep_drivers]
-    } elseif {$keep_drivers || ![regexp {^\s*set_driving_cell\s} $line]} {
-      lappend lines $line
-    }
-  }
-  close $channel
-  return $lines
-}
-
-# The routed block is timed with propagated clocks, as sign-off reads it.
-foreach mode {func shift} {
-  set channel [open $view_dir/hamlet_fbdec_$mode.sdc w]
-  puts $channel "# Routed block: propagated clocks\nset ::clock_tree_built 1\n"
-  puts $channel [join [resolved_lines constraints/$mode.sdc 1] \n]
-  close $channel
-}
+source flow/handoff_sdc.tcl
 
 set model_sdc $layout_dir/views_model_$corner.sdc
 set channel [open $model_sdc w]

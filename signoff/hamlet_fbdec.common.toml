@@ -1,4 +1,3 @@
-include = "signoff/hamlet_fbdec.limits.toml"
 patience = 4
 
 # VIEWS
@@ -15,16 +14,6 @@ lef = [
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
 ]
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # PAD CELL TIMING VIEWS
 

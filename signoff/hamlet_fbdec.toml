@@ -1,4 +1,4 @@
-include = "signoff/hamlet_fbdec.common.toml"
+include = ["signoff/hamlet_fbdec.limits.toml", "signoff/hamlet_fbdec.common.toml"]
 name = "hamlet_fbdec"
 design = "design.json"
 
@@ -15,3 +15,16 @@ gds = "build/layout/final.gds"
 # front-end set alone ran for over two hours on one thread; signoff/hamlet_fbdec_extra.toml runs them on their own.
 [decks]
 extra_rules = false
+
+# MODES
+# The core period is passed to the functional constraints, from which the clock, its uncertainty, the crossing
+# bounds and the rst_n bound follow.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -1,4 +1,4 @@
-include = "signoff/hamlet_fbdec.common.toml"
+include = ["signoff/hamlet_fbdec.limits.toml", "signoff/hamlet_fbdec.common.toml"]
 name = "hamlet_fbdec_eco"
 
 # The saturating-delta ECO: the patched RTL and testbench in their build copy, the netlist synthesized from them,
@@ -22,3 +22,16 @@ extra_rules = false
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the saturating-delta ECO adds cells only, on the signed-off database"
+
+# MODES
+# The core period is passed to the functional constraints, from which the clock, its uncertainty, the crossing
+# bounds and the rst_n bound follow.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
