@@ -219,6 +219,14 @@ check-eco-views: $(ECO_LAYOUT)/views/done scripts/check_views.tcl
 	$(call check_views,$(ECO_LAYOUT))
 	tclsh scripts/check_sdc_period.tcl $(ECO_LAYOUT)/views/hamlet_fbdec_func.sdc 8.695 $(filter-out 8.695,$(CORE_PERIODS))
 
+# The databases of release 1.0 rebuild exactly: the final DEF and GDS of the frozen design and of the ECO against
+# the checksums of its release run.
+RELEASE_CHECKSUMS := runs/release_1.0_checksums.txt
+.PHONY: check-release
+check-release: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT)/final.gds
+	python3 scripts/layout_checksums.py --check $(RELEASE_CHECKSUMS) frozen_def=$(LAYOUT_DIR)/final.def \
+		frozen_gds=$(LAYOUT_DIR)/final.gds eco_def=$(ECO_LAYOUT)/final.def eco_gds=$(ECO_LAYOUT)/final.gds
+
 # Added and changed instances against the whole design, from the two routed databases.
 check-eco: $(ECO_LAYOUT)/final.odb
 	python3 scripts/check_eco.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
@@ -252,7 +260,7 @@ signoff-frozen: $(LAYOUT_DIR)/final.gds views
 signoff-eco: eco eco-views
 	status=0; \
 	signoff run signoff/hamlet_fbdec_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) check-eco equivalence-eco check-eco-views || status=1; \
+	$(MAKE) check-eco equivalence-eco check-eco-views check-release || status=1; \
 	$(MAKE) scan-shift four-state CHECK_NETLIST=$(ECO_LAYOUT)/final.v || status=1; \
 	LAYOUT_DIR=$(ECO_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl || status=1; \
 	exit $$status
