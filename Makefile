@@ -9,10 +9,14 @@ LAYOUT_THREADS ?= 8
 PYTHON_EXE ?= python3
 export LAYOUT_DIR LAYOUT_THREADS
 
-# CORE PERIOD
-# The constraints take the core period from CORE_PERIOD, 8.695 ns unless given.
+# LEVELS
+# The 115 MHz chip takes the constraints' own core period. The 130 MHz grade runs the same rules with
+# CORE_PERIOD, its netlist and its flow settings given on a make call of its own (GRADE_MAKE below).
 ifdef CORE_PERIOD
 export CORE_PERIOD
+endif
+ifdef LEVEL_SETTINGS
+export LEVEL_SETTINGS
 endif
 
 include tools/tools.mk
@@ -31,7 +35,8 @@ FORCE:
 
 # LAYOUT STAGES
 
-FLOW_COMMON := flow/settings.tcl constraints/func.sdc constraints/board.tcl
+FLOW_COMMON := flow/settings.tcl constraints/func.sdc constraints/board.tcl $(LEVEL_SETTINGS)
+export NETLIST := $(SYNTH_NETLIST)
 
 $(LAYOUT_DIR)/1_floorplan.sig: $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) FORCE
 	@$(SIGN)
@@ -64,15 +69,19 @@ $(LAYOUT_DIR)/6_place.odb: $(LAYOUT_DIR)/6_place.sig $(LAYOUT_DIR)/5_pdn.odb
 	$(PNR_RUN) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1
 
 # Only the clock tree and routing stages read the shift constraints.
-$(LAYOUT_DIR)/7_cts.sig: $(LAYOUT_DIR)/6_place.sig constraints/shift.sdc flow/cts.tcl FORCE
+$(LAYOUT_DIR)/7_cts.sig: $(LAYOUT_DIR)/6_place.sig constraints/shift.sdc flow/cts.tcl flow/hold_branches.tcl FORCE
 	@$(SIGN)
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.sig $(LAYOUT_DIR)/6_place.odb
 	$(PNR_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1
 
-$(LAYOUT_DIR)/8_route.sig: $(LAYOUT_DIR)/7_cts.sig flow/route.tcl FORCE
+$(LAYOUT_DIR)/8_route.sig: $(LAYOUT_DIR)/7_cts.sig flow/route.tcl flow/hold_branches.tcl FORCE
 	@$(SIGN)
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.sig $(LAYOUT_DIR)/7_cts.odb
 	$(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1
+
+# A trial stops at the global route, with its repairs, ahead of the detailed route.
+$(LAYOUT_DIR)/8_1_global.odb: $(LAYOUT_DIR)/8_route.sig $(LAYOUT_DIR)/7_cts.odb
+	ROUTE_STOP=global $(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/global_route.log 2>&1
 
 # The last setup misses are repaired on the extracted routes, and only the changed nets are routed again.
 $(LAYOUT_DIR)/8_fix.sig: $(LAYOUT_DIR)/8_route.sig flow/route_fix.tcl FORCE
@@ -130,8 +139,9 @@ pad-list:
 	python3 scripts/pad_list.py --def $(LAYOUT_DIR)/final.def --frozen $(SIGNOFF_REPORTS)/hamlet_fbdec \
 		--eco $(SIGNOFF_REPORTS)/hamlet_fbdec_eco --frozen-run '$(FROZEN_RUN)' --eco-run '$(ECO_RUN)' -o doc/pad_list.rst
 
-.PHONY: floorplan place cts route gds views check-views picture check-floorplan clock-report
+.PHONY: floorplan place cts global-route route gds views check-views picture check-floorplan clock-report path-groups
 cts: $(LAYOUT_DIR)/7_cts.odb
+global-route: $(LAYOUT_DIR)/8_1_global.odb
 route: $(LAYOUT_DIR)/8_route.odb
 gds: $(LAYOUT_DIR)/final.gds
 views: $(LAYOUT_DIR)/views/done
@@ -156,6 +166,13 @@ clock-report: $(LAYOUT_DIR)/final.odb
 floorplan: $(LAYOUT_DIR)/5_pdn.odb
 place: $(LAYOUT_DIR)/6_place.odb
 
+# Worst paths of each group (RAM reads and inputs, the code loop, the delta channels, crossings, read capture,
+# shift) at a stage of the layout: PATH_REPORT_DB names it, 7_cts.odb by default.
+PATH_REPORT ?= $(LAYOUT_DIR)/path_groups.rpt
+path-groups:
+	PATH_REPORT=$(PATH_REPORT) $(PNR_RUN) scripts/path_groups.tcl > $(PATH_REPORT:.rpt=.log) 2>&1 || { tail -5 $(PATH_REPORT:.rpt=.log); exit 1; }
+	grep "^GROUP" $(PATH_REPORT)
+
 picture: $(LAYOUT_DIR)/6_place.odb
 	$(PICTURE_RUN) scripts/layout_picture.tcl
 
@@ -166,7 +183,8 @@ check-floorplan: $(LAYOUT_DIR)/6_place.odb
 
 .PHONY: four-state scan-shift
 four-state:
-	SIM_FOURSTATE='$(SIM_FOURSTATE)' scripts/four_state_check.sh $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST))
+	SIM_FOURSTATE='$(SIM_FOURSTATE)' scripts/four_state_check.sh $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST)) \
+		$(if $(FOUR_STATE_RTL),--rtl $(FOUR_STATE_RTL))
 
 scan-shift: $(LAYOUT_DIR)/6_place.odb
 	SIM_SCAN='$(SIM_SCAN)' scripts/scan_shift_check.sh --netlist $(or $(CHECK_NETLIST),$(LAYOUT_DIR)/6_place.v)
@@ -231,11 +249,70 @@ check-release: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT)/final.gds
 check-eco: $(ECO_LAYOUT)/final.odb
 	python3 scripts/check_eco.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
 
+# 130 MHZ GRADE
+# hamlet_fbdec_130 is the frozen RTL with the ECO's patch, synthesized and laid out afresh with clk_core at
+# 7.692 ns. Its copy of the sources and its build stand in build/grade, and the stage rules above run there on a
+# make call of their own, with the grade's core period and flow settings.
+GRADE_DIR := build/grade
+GRADE_PERIOD := 7.692
+GRADE_RTL_FILES = $(addprefix $(GRADE_DIR)/src/,$(RTL_FILES))
+GRADE_MAKE = $(MAKE) CORE_PERIOD=$(GRADE_PERIOD) LEVEL_SETTINGS=flow/hamlet_fbdec_130.tcl \
+	LAYOUT_DIR=$(GRADE_DIR)/layout SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES='$(GRADE_RTL_FILES)' \
+	EQ_DIR=$(GRADE_DIR)/eqcheck EQ_LAYOUT_DIR=$(GRADE_DIR)/eqcheck_layout
+
+$(GRADE_DIR)/src.sig: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) doc/interface.rst design.json FORCE
+	@$(SIGN)
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/src.sig
+	rm -rf $(GRADE_DIR)/src
+	mkdir -p $(GRADE_DIR)/src/doc
+	cp -r rtl tb $(GRADE_DIR)/src/
+	cp doc/interface.rst $(GRADE_DIR)/src/doc/
+	patch -s -d $(GRADE_DIR)/src -p1 < $(ECO_PATCH)
+	sed -e 's|"rtl/|"$(GRADE_DIR)/src/rtl/|' -e 's|"tb/|"$(GRADE_DIR)/src/tb/|' \
+		-e 's|\(_ns": \)8\.695|\1$(GRADE_PERIOD)|' design.json > $@
+
+# The bench's throughput check must fail on the grade's RTL with one stall cycle added to every literal pixel,
+# which still decodes about 10.0 Mpixel/s a lane, above the 115 MHz goal of 9.5.
+STALL_PATCH := tests/cases/literal_stall.patch
+.PHONY: check-stall
+check-stall: $(GRADE_DIR)/design.json $(STALL_PATCH)
+	rm -rf $(GRADE_DIR)/stall
+	mkdir -p $(GRADE_DIR)/stall
+	cp -r $(GRADE_DIR)/src/rtl $(GRADE_DIR)/src/tb $(GRADE_DIR)/stall/
+	patch -s -d $(GRADE_DIR)/stall -p1 < $(STALL_PATCH)
+	sed -e 's|$(GRADE_DIR)/src/|$(GRADE_DIR)/stall/|' $(GRADE_DIR)/design.json > $(GRADE_DIR)/stall/design.json
+	if signoff run signoff/hamlet_fbdec_130.toml --only bench -D design=$(GRADE_DIR)/stall/design.json \
+		--out build/signoff/stall-130 > $(GRADE_DIR)/stall/bench.log 2>&1; then \
+		echo "check-stall: FAIL, the bench passed the stalled lanes"; exit 1; fi
+	grep -h "throughput" build/signoff/stall-130/bench/*workload*.log || \
+		{ echo "check-stall: FAIL, no throughput message in the workload run"; exit 1; }
+	echo "check-stall: PASS, the workload run failed on the stalled lanes"
+
+.PHONY: grade-source grade-synth grade-place grade-cts grade-global-route grade grade-views grade-handoff-sdc grade-path-groups
+grade-source: $(GRADE_DIR)/design.json
+grade-synth grade-place grade-cts grade-global-route grade grade-views grade-handoff-sdc grade-path-groups: grade-source
+grade-synth:
+	$(GRADE_MAKE) synth
+grade-place:
+	$(GRADE_MAKE) place
+grade-cts:
+	$(GRADE_MAKE) cts
+grade-global-route:
+	$(GRADE_MAKE) global-route
+grade:
+	$(GRADE_MAKE) gds
+grade-views:
+	$(GRADE_MAKE) views
+grade-handoff-sdc:
+	$(GRADE_MAKE) handoff-sdc
+grade-path-groups:
+	$(GRADE_MAKE) path-groups
+
 # SIGN-OFF
 
 SIGNOFF_CONFIG := signoff/hamlet_fbdec.toml
 
-.PHONY: signoff signoff-frozen signoff-eco signoff-extra signoff-quick signoff-early
+.PHONY: signoff signoff-frozen signoff-eco signoff-130 signoff-extra signoff-quick signoff-early
 # The whole sign-off from a clean build: every stage to GDS, the views, the command and the project's own checks,
 # for the signed-off design and then for its ECO, one after the other.
 SIGNOFF_CORES ?= 12
@@ -245,6 +322,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-frozen || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-130 || status=1; \
 	exit $$status
 
 signoff-frozen: $(LAYOUT_DIR)/final.gds views
@@ -265,6 +343,17 @@ signoff-eco: eco eco-views
 	LAYOUT_DIR=$(ECO_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl || status=1; \
 	exit $$status
 
+# The 130 MHz grade from its own synthesis to GDS and views, the command, and the same own checks as the frozen
+# design, on the grade's build and patched RTL.
+signoff-130: grade-source
+	status=0; \
+	$(GRADE_MAKE) gds views || status=1; \
+	signoff run signoff/hamlet_fbdec_130.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(GRADE_MAKE) check-floorplan four-state scan-shift clock-report check-views equivalence \
+		FOUR_STATE_RTL=$(GRADE_DIR)/src/rtl || status=1; \
+	$(GRADE_MAKE) four-state CHECK_NETLIST=$(GRADE_DIR)/layout/final.v || status=1; \
+	exit $$status
+
 # The extra rule sets of the kit's deck, which the whole sign-off leaves out as a release does.
 signoff-extra: $(LAYOUT_DIR)/final.gds
 	signoff run signoff/hamlet_fbdec_extra.toml --only drc --out build/signoff/extra -j $(SIGNOFF_CORES)
@@ -278,7 +367,9 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 # CONTINUOUS INTEGRATION
 
 .PHONY: ci
-# The ECO's patched RTL and testbench are built and run too, so that the patch keeps applying.
+# The ECO's patched RTL and testbench are built and run too, so that the patch keeps applying. The 130 MHz grade
+# gets the same checks of its sources and bench at its own clock, and its constraints are held to its limits on
+# the synthesized netlist, which CI does not place.
 # The synthesized netlist is proved equal to the RTL by the equivalence tool, unit by unit and then flat against
 # the units, and the placed netlist equal to the synthesized one; the sign-off command's rtl check also proves the
 # placed netlist against the RTL.
@@ -294,3 +385,8 @@ ci:
 	$(MAKE) handoff-sdc
 	$(MAKE) eco-source
 	signoff run signoff/hamlet_fbdec_eco.toml --only design,bench --out build/signoff/ci-eco
+	$(MAKE) grade-source
+	signoff run signoff/hamlet_fbdec_130.toml --only lock,design,bench --out build/signoff/ci-130
+	$(MAKE) grade-synth
+	signoff run signoff/hamlet_fbdec_130.toml --early $(GRADE_DIR)/synth/hamlet_fbdec.v --out build/signoff/early-130
+	$(MAKE) grade-handoff-sdc

@@ -504,6 +504,121 @@ for {set first 0} {$first < [llength $ordered]} {incr first $capture_group_size}
   incr chains
 }
 
+# LANE RAM CLOCK SCHEDULE
+
+# A grade of the chip may skew the lanes' RAM clocks against their registers
+# (flow/hamlet_fbdec_130.tcl). The tile RAM read leaves a few tenths of a
+# nanosecond for skew, so each tile RAM clock pin moves to an earlier net of
+# its lane's tree and its read capture flops get late leaves of their own,
+# which the stage after them pays for. The table RAM is clocked late, which
+# gives the code loop into its address the time that its read side spares.
+# The means are taken before anything moves.
+if {$clock_schedule} {
+  proc lane_instance {lane name} {
+    return [[ord::get_db_block] findInst [get_full_name [get_cells "u_lane\[$lane\].u_decode.$name"]]]
+  }
+
+  proc lane_root {lane} {
+    return [[[lane_instance $lane u_clock_gate.u_cell] findITerm GCLK] getNet]
+  }
+
+  # Delay cells go ahead of a buffer that drives the pins, until their mean
+  # latency is at least the target.
+  proc late_feed {pins location target name} {
+    set head [insert_buffer -buffer_cell $::capture_driver -load_pins $pins -location $location \
+      -buffer_name ${name}_buffer -net_name ${name}_net]
+    set stages 0
+    estimate_parasitics -placement
+    while {[mean_latency $pins] < $target} {
+      if {$stages == $::capture_chain_limit} {
+        error "$name reaches only [format %.2f [mean_latency $pins]] ns against [format %.2f $target] ns"
+      }
+      set head [insert_buffer -buffer_cell $::schedule_delay_cell -load_pins [list [get_full_name $head]/A] \
+        -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]
+      incr stages
+      estimate_parasitics -placement
+    }
+    set_dont_touch [get_cells ${name}_*]
+    return $stages
+  }
+
+  estimate_parasitics -placement
+  set lane_count [llength [get_cells u_lane*.u_decode.u_clock_gate.u_cell]]
+  set lane_means {}
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    lappend lane_means [tree_mean [lane_root $lane]]
+  }
+
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set root [lane_root $lane]
+    set lane_mean [lindex $lane_means $lane]
+
+    # tile RAM clock ahead of the lane
+    set tile_pin [[lane_instance $lane u_tile_ram.u_macro] findITerm A_CLK]
+    lassign [$tile_pin getAvgXY] ok pin_x pin_y
+    set target [expr {$lane_mean - $tile_ram_clock_lead}]
+    set best ""
+    set best_score ""
+    foreach tree_entry [tree_nets $root] {
+      lassign $tree_entry net parity
+      set driver [net_driver $net]
+      if {$parity || $driver eq "" || ([sink_count $net] >= 8 && $net ne [$tile_pin getNet])} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok x y
+      # Each 100 um of wire to the pin weighs like 50 ps of error.
+      set score [expr {abs([arrival $driver] - $target) + 0.0005 * (abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      if {$best_score eq "" || $score < $best_score} {
+        set best $net
+        set best_score $score
+      }
+    }
+    $tile_pin disconnect
+    $tile_pin connect $best
+    estimate_parasitics -placement
+    puts [format "Tile RAM clock, lane %d: on %s at %.2f ns against the lane's mean of %.2f ns" \
+      $lane [$best getName] [arrival $tile_pin] $lane_mean]
+
+    # late leaves of the tile RAM's capture flops
+    set flops [lmap cell [get_cells [string map [list @ $lane] $tile_capture_pattern]] { $block findInst [get_full_name $cell] }]
+    set ordered [lsort -integer -index 1 [lmap flop $flops { list $flop [lindex [$flop getLocation] 1] }]]
+    set leaves 0
+    set delays 0
+    for {set first 0} {$first < [llength $ordered]} {incr first $capture_group_size} {
+      set group [lmap entry [lrange $ordered $first [expr {$first + $capture_group_size - 1}]] { lindex $entry 0 }]
+      set leaf [[[lindex $group 0] findITerm CLK] getNet]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach flop $group {
+        set clock_pin [$flop findITerm CLK]
+        if {[$clock_pin getNet] ne $leaf} {
+          $clock_pin disconnect
+          $clock_pin connect $leaf
+        }
+        lappend pins [$flop getName]/CLK
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+      incr delays [late_feed $pins $location [expr {$lane_mean + $tile_capture_lag}] tile_capture_${lane}_$leaves]
+      incr leaves
+    }
+    puts [format "Tile RAM capture, lane %d: %d flops on %d late leaves with %d delay cells, %.2f ns against %.2f ns" \
+      $lane [llength $flops] $leaves $delays [mean_latency [lmap flop $flops { string cat [$flop getName] /CLK }]] $lane_mean]
+
+    # table RAM clock behind the lane
+    set table_ram [lane_instance $lane u_table_ram.u_macro]
+    lassign [[$table_ram findITerm A_CLK] getAvgXY] ok pin_x pin_y
+    set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 10.0}]]
+    set pins [list "[$table_ram getName]/A_CLK"]
+    set delays [late_feed $pins $location [expr {$lane_mean + $table_ram_clock_lag}] table_clock_$lane]
+    puts [format "Table RAM clock, lane %d: %d delay cells, %.2f ns against the lane's mean of %.2f ns" \
+      $lane $delays [mean_latency $pins] $lane_mean]
+  }
+}
+
 detailed_placement
 global_connect
 
@@ -523,6 +638,10 @@ report_worst_slack -min -digits 3
 # TIMING REPAIR
 
 repair_timing -setup -setup_margin $setup_margin
+if {$hold_branch_gap ne ""} {
+  source flow/hold_branches.tcl
+  hold_on_branches fast $hold_margin $hold_branch_gap $hold_branch_end_slack -placement
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # SHIFT MODE HOLD

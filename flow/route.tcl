@@ -74,6 +74,10 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$hold_branch_gap ne ""} {
+  source flow/hold_branches.tcl
+  hold_on_branches fast $hold_margin $hold_branch_gap $hold_branch_end_slack -global_routing
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Shift hold, repaired at the clock tree, is kept under repair here too.
@@ -114,6 +118,9 @@ foreach scene {slow_shift fast_shift} {
 write_db $layout_dir/8_1_global.odb
 if {$overflow > 0} {
   error "Global route overflow of $overflow tracks, see $layout_dir/8_congestion.rpt"
+}
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  exit 0
 }
 
 # DETAILED ROUTE

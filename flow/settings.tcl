@@ -187,3 +187,25 @@ set signal_layers Metal2-Metal5
 set place_density 0.60
 set max_utilization 60
 set keepout_margin 10.0            ;# cells kept off the keep-out's routing blockage
+
+# CLOCK SCHEDULE
+
+# The 115 MHz chip keeps its RAM clocks on the register tree and lets hold
+# repair pad any pin. A grade's settings may change both.
+set clock_schedule 0
+set tile_ram_clock_lead 0.0        ;# ns ahead of the lane's registers, slow corner
+set tile_capture_lag 0.0           ;# ns behind them, tile RAM read capture flops
+set tile_capture_pattern {u_lane[@].u_decode.u_tile_port.read_data*}
+set table_ram_clock_lag 0.0        ;# ns behind them, table RAM clock
+set schedule_delay_cell sg13g2_dlygate4sd1_1
+set hold_branch_gap ""             ;# ns of setup slack that a padded branch has over its end
+set hold_branch_end_slack 2.5      ;# ends with less setup slack than this are padded on branches
+set hold_branch_cell sg13g2_dlygate4sd3_1
+set hold_branch_rounds 6           ;# delay cells per end at most
+
+# LEVEL
+
+# A grade of the chip adds its own settings after these.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

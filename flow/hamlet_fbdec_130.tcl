@@ -1,0 +1,17 @@
+# 130 MHZ GRADE
+
+set level hamlet_fbdec_130
+
+# CLOCK SCHEDULE
+
+# At 7.692 ns the tile RAM read leaves about 0.2 ns for skew and the code
+# loop into the table RAM address about 0.1 ns after the tree (trial r23),
+# while the table RAM read spares about 1 ns and the stage after the tile
+# RAM's capture flops over 3 ns.
+set clock_schedule 1
+set tile_ram_clock_lead 0.25
+set tile_capture_lag 0.30
+set table_ram_clock_lag 0.40
+# The hold delay of the table RAM address went beside the macro pin, where
+# every path of the code loop shares it.
+set hold_branch_gap 1.0

@@ -1,0 +1,48 @@
+# HOLD ON SHORT BRANCHES
+
+# Hold repair pads the net that drives a failing end, which every path to that
+# end shares. Where the end has less than end_slack of setup slack, as on the
+# code loop into the table RAM address, the delay goes instead before the last
+# pin of the hold path, seen from the end, whose setup slack is at least gap
+# above that of the end, so that no path near the end's worst shares it. The
+# ends left over go to the normal hold repair.
+proc hold_on_branches {scene hold_margin gap end_slack estimate} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] < $end_slack} {
+      lappend ends $pin
+    }
+  }
+
+  set inserted 0
+  set left 0
+  foreach pin $ends {
+    set branch_slack [expr {[get_property $pin slack_max] + $gap}]
+    for {set round 0} {$round < $::hold_branch_rounds} {incr round} {
+      set path [lindex [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1] 0]
+      if {$path eq "" || [get_property $path slack] >= $hold_margin} {
+        break
+      }
+      set points [get_property $path points]
+      set target ""
+      for {set index [expr {[llength $points] - 2}]} {$index > 0} {incr index -1} {
+        set point_pin [get_property [lindex $points $index] pin]
+        if {[get_property $point_pin direction] eq "input" && [get_property $point_pin slack_max] >= $branch_slack} {
+          set target $point_pin
+          break
+        }
+      }
+      if {$target eq ""} {
+        incr left
+        break
+      }
+      insert_buffer -buffer_cell $::hold_branch_cell -load_pins [list [get_full_name $target]] \
+        -buffer_name hold_branch -net_name hold_branch_net
+      incr inserted
+      estimate_parasitics $estimate
+    }
+  }
+  puts "Hold on branches: $inserted delay cells for [llength $ends] ends on setup-critical nets, $left with no branch"
+}
