@@ -84,7 +84,7 @@ $(LAYOUT_DIR)/8_1_global.odb: $(LAYOUT_DIR)/8_route.sig $(LAYOUT_DIR)/7_cts.odb
 	ROUTE_STOP=global $(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/global_route.log 2>&1
 
 # The last setup misses are repaired on the extracted routes, and only the changed nets are routed again.
-$(LAYOUT_DIR)/8_fix.sig: $(LAYOUT_DIR)/8_route.sig flow/route_fix.tcl FORCE
+$(LAYOUT_DIR)/8_fix.sig: $(LAYOUT_DIR)/8_route.sig flow/route_fix.tcl flow/hold_branches.tcl FORCE
 	@$(SIGN)
 $(LAYOUT_DIR)/8_fix.odb: $(LAYOUT_DIR)/8_fix.sig $(LAYOUT_DIR)/8_route.odb
 	$(PNR_RUN) flow/route_fix.tcl > $(LAYOUT_DIR)/route_fix.log 2>&1

@@ -641,6 +641,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {$hold_branch_gap ne ""} {
   source flow/hold_branches.tcl
   hold_on_branches fast $hold_margin $hold_branch_gap $hold_branch_end_slack -placement
+  set protected_nets [protect_setup_nets $hold_protect_slack]
 }
 repair_timing -hold -hold_margin $hold_margin
 
@@ -653,7 +654,13 @@ read_sdc -mode shift $shift_sdc_file
 define_scene slow_shift -mode shift -liberty $slow_libs
 define_scene fast_shift -mode shift -liberty $fast_libs
 estimate_parasitics -placement
+if {$hold_branch_gap ne ""} {
+  hold_on_branches fast_shift $hold_margin $hold_branch_gap $hold_branch_end_slack -placement
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_branch_gap ne ""} {
+  unset_dont_touch $protected_nets
+}
 set_scene slow
 
 # SDRAM DATA PADS

@@ -46,3 +46,27 @@ proc hold_on_branches {scene hold_margin gap end_slack estimate} {
   }
   puts "Hold on branches: $inserted delay cells for [llength $ends] ends on setup-critical nets, $left with no branch"
 }
+
+# Nets on paths with less than the given setup slack are kept from the hold
+# repair that follows, so that it pads only where those paths do not pass.
+proc protect_setup_nets {slack} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 4 \
+      -unique_paths_to_endpoint -slack_max $slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  set protected [get_nets [dict keys $nets]]
+  set_dont_touch $protected
+  puts "Hold repair kept off [llength $protected] nets of paths under $slack ns of setup slack"
+  return $protected
+}
+

@@ -77,6 +77,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {$hold_branch_gap ne ""} {
   source flow/hold_branches.tcl
   hold_on_branches fast $hold_margin $hold_branch_gap $hold_branch_end_slack -global_routing
+  set protected_nets [protect_setup_nets $hold_protect_slack]
 }
 repair_timing -hold -hold_margin $hold_margin
 
@@ -84,7 +85,13 @@ repair_timing -hold -hold_margin $hold_margin
 read_sdc -mode shift $shift_sdc_file
 define_scene slow_shift -mode shift -liberty $slow_libs
 define_scene fast_shift -mode shift -liberty $fast_libs
+if {$hold_branch_gap ne ""} {
+  hold_on_branches fast_shift $hold_margin $hold_branch_gap $hold_branch_end_slack -global_routing
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_branch_gap ne ""} {
+  unset_dont_touch $protected_nets
+}
 set_scene slow
 detailed_placement
 global_route -end_incremental

@@ -67,6 +67,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+if {$hold_branch_gap ne ""} {
+  source flow/hold_branches.tcl
+  set protected_nets [protect_setup_nets $hold_protect_slack]
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Shift hold stays repaired as at the clock tree and the global route.
@@ -74,6 +78,9 @@ read_sdc -mode shift $shift_sdc_file
 define_scene slow_shift -mode shift -liberty $slow_libs
 define_scene fast_shift -mode shift -liberty $fast_libs
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_branch_gap ne ""} {
+  unset_dont_touch $protected_nets
+}
 set_scene slow
 detailed_placement
 
