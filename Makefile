@@ -139,10 +139,11 @@ pad-list:
 	python3 scripts/pad_list.py --def $(LAYOUT_DIR)/final.def --frozen $(SIGNOFF_REPORTS)/hamlet_fbdec \
 		--eco $(SIGNOFF_REPORTS)/hamlet_fbdec_eco --frozen-run '$(FROZEN_RUN)' --eco-run '$(ECO_RUN)' -o doc/pad_list.rst
 
-.PHONY: floorplan place cts global-route route gds views check-views picture check-floorplan clock-report path-groups
+.PHONY: floorplan place cts global-route route route-fix gds views check-views picture check-floorplan clock-report path-groups
 cts: $(LAYOUT_DIR)/7_cts.odb
 global-route: $(LAYOUT_DIR)/8_1_global.odb
 route: $(LAYOUT_DIR)/8_route.odb
+route-fix: $(LAYOUT_DIR)/8_fix.odb
 gds: $(LAYOUT_DIR)/final.gds
 views: $(LAYOUT_DIR)/views/done
 check-views: $(LAYOUT_DIR)/views/done scripts/check_views.tcl
@@ -288,9 +289,9 @@ check-stall: $(GRADE_DIR)/design.json $(STALL_PATCH)
 		{ echo "check-stall: FAIL, no throughput message in the workload run"; exit 1; }
 	echo "check-stall: PASS, the workload run failed on the stalled lanes"
 
-.PHONY: grade-source grade-synth grade-place grade-cts grade-global-route grade grade-views grade-handoff-sdc grade-path-groups
+.PHONY: grade-source grade-synth grade-place grade-cts grade-global-route grade-route grade grade-views grade-handoff-sdc grade-path-groups
 grade-source: $(GRADE_DIR)/design.json
-grade-synth grade-place grade-cts grade-global-route grade grade-views grade-handoff-sdc grade-path-groups: grade-source
+grade-synth grade-place grade-cts grade-global-route grade-route grade grade-views grade-handoff-sdc grade-path-groups: grade-source
 grade-synth:
 	$(GRADE_MAKE) synth
 grade-place:
@@ -299,6 +300,8 @@ grade-cts:
 	$(GRADE_MAKE) cts
 grade-global-route:
 	$(GRADE_MAKE) global-route
+grade-route:
+	$(GRADE_MAKE) route-fix
 grade:
 	$(GRADE_MAKE) gds
 grade-views:
