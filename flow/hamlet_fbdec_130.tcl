@@ -13,5 +13,8 @@ set tile_ram_clock_lead 0.25
 set tile_capture_lag 0.30
 set table_ram_clock_lag 0.40
 # The hold delay of the table RAM address went beside the macro pin, where
-# every path of the code loop shares it.
+# every path of the code loop shares it. Hold repair keeps off nets with
+# under 1.5 ns of setup slack, which covers the routed code loop (+1.05 to
+# +1.20 ns in r23).
 set hold_branch_gap 1.0
+set hold_protect_slack 1.5

@@ -5,7 +5,8 @@
 # code loop into the table RAM address, the delay goes instead before the last
 # pin of the hold path, seen from the end, whose setup slack is at least gap
 # above that of the end, so that no path near the end's worst shares it. The
-# ends left over go to the normal hold repair.
+# ends left over go to the normal hold repair. On extracted routes the new
+# cells are timed without wires (estimate empty).
 proc hold_on_branches {scene hold_margin gap end_slack estimate} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
@@ -41,32 +42,35 @@ proc hold_on_branches {scene hold_margin gap end_slack estimate} {
       insert_buffer -buffer_cell $::hold_branch_cell -load_pins [list [get_full_name $target]] \
         -buffer_name hold_branch -net_name hold_branch_net
       incr inserted
-      estimate_parasitics $estimate
+      if {$estimate ne ""} {
+        estimate_parasitics $estimate
+      }
     }
   }
   puts "Hold on branches: $inserted delay cells for [llength $ends] ends on setup-critical nets, $left with no branch"
 }
 
-# Nets on paths with less than the given setup slack are kept from the hold
-# repair that follows, so that it pads only where those paths do not pass.
+# Nets whose driver has less than the given setup slack through it are kept
+# from the hold repair that follows, so that it pads only where no such path
+# passes.
 proc protect_setup_nets {slack} {
-  set nets [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 4 \
-      -unique_paths_to_endpoint -slack_max $slack] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
-        continue
-      }
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set nets [get_full_name $net] 1
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slack_max] < $slack} {
+          lappend names [$net getName]
+        }
+        break
       }
     }
   }
-  set protected [get_nets [dict keys $nets]]
+  set protected [get_nets $names]
   set_dont_touch $protected
-  puts "Hold repair kept off [llength $protected] nets of paths under $slack ns of setup slack"
+  puts "Hold repair kept off [llength $protected] nets with under $slack ns of setup slack"
   return $protected
 }
-

@@ -69,6 +69,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 if {$hold_branch_gap ne ""} {
   source flow/hold_branches.tcl
+  hold_on_branches fast $hold_margin $hold_branch_gap $hold_branch_end_slack ""
   set protected_nets [protect_setup_nets $hold_protect_slack]
 }
 repair_timing -hold -hold_margin $hold_margin
