@@ -13,8 +13,12 @@ The covering runs are testbench runs (workload, raster, dispatch, malformed,
 oversize, delta, and the reset runs reset_host, reset_core, reset_sdram,
 reset_pixel and reset_all), the scan shift simulation, and
 layout runs (the placement run, the floorplan check script, and sign-off
-timing at the slow and fast corners). The states are those of the testbench
-at commit 81f202c and of the layout runs r02 and r03.
+timing at the slow and fast corners). The states of rows 1 to 25 are those of
+release 1.0 (commit 651a0fa). Its sign-off runs r17 to r20 built the same two
+databases, the frozen design and the ECO, and gave the same figures, so a state
+names r20, or the earlier run that gave a figure no release run records. In
+r20 all twelve testbench runs passed in the sign-off bench check and on both
+netlists in the gate-level simulation (24 of 24), for both databases.
 
 First review
 ============
@@ -39,7 +43,8 @@ First review
        to any lane with room, and SDRAM hold slots that the arbiter copies
        once the row is clear.
      - workload, raster (every frame checked for half-updated tiles)
-     - passes: workload (9.56 Mpixel/s a lane), raster (four frames)
+     - passes: workload, 9.561 Mpixel/s a lane over 12,317 cycles;
+       raster, four frames checked (r20)
    * - 2
      - With room for one tile only, row 0 of the next tile waited for the
        last write-back, which waited behind a scan-out line. This cost about
@@ -48,7 +53,7 @@ First review
      - Tile buffer split into a 36-row pixel pool with four spare rows and a
        28-row payload ring. Scan-out bursts of at most 128 words.
      - workload, with a check that no lane waits on write-back
-     - passes: workload (9.56 Mpixel/s a lane)
+     - passes: workload, 9.561 Mpixel/s a lane (r20)
    * - 3
      - A flop in front of the table RAM address added a cycle to the code
        loop on top of the macro's own address register. A literal pixel
@@ -58,7 +63,9 @@ First review
        input not from a flop.
      - workload (assertion of four cycles per code), placement run (code
        loop timing at slow)
-     - passes in the bench (assertion); clk_core +1.22 ns at placement (r03); sign-off timing not run
+     - passes: the bench's assertion (r20); sign-off setup at slow met,
+       +0.597 ns on the worst path of all clocks (r20). The code loop
+       missed by 0.687 ns in r10, before the route fix stage
    * - 4
      - The color cache carried colors from one tile to the next in a lane, so
        a cache hit decoded differently at another LANES or after a core
@@ -67,7 +74,7 @@ First review
      - The cache is loaded from dictionary colors 0 to 15 at the start of
        every tile.
      - dispatch (one stream at two dispatch patterns against the model)
-     - passes: dispatch
+     - passes: dispatch (r20)
    * - 5
      - With the pixel domain in reset the fetch line stayed in one tile row.
        The first tile for that row waited forever and then blocked all
@@ -76,7 +83,7 @@ First review
      - The guard applies only while scan-out runs, and the fetch line is idle
        outside the frame otherwise.
      - reset_pixel
-     - passes: reset_pixel
+     - passes: reset_pixel (r20)
    * - 6
      - A core reset set the host FIFO read pointer to 0 against a write
        pointer of 13, and the parser read stale bytes. A pixel reset put the
@@ -89,7 +96,7 @@ First review
        (which also sweeps the reset over a transfer between clocks), at the
        minimum reset length, each with an access in the
        first cycle after the reset
-     - passes: reset runs at seeds 1 and 2
+     - passes: the five reset runs (r20)
    * - 7
      - Shifting through the reset synchronizers and soft reset bits cleared
        the chains while they were being loaded.
@@ -97,8 +104,8 @@ First review
      - In test mode each domain reset is ``rst_n``, through a mux after the
        synchronizer and the soft reset.
      - scan shift simulation through each chain
-     - passes: scan shift check, four chains of 3,302 to 3,303 flops on the
-       placed netlist of r03
+     - passes: scan shift check of the routed netlist, four chains of
+       3,301 to 3,304 flops, 7 lockup latches, no mismatch (r20)
    * - 8
      - A reset of the SDRAM domain during a page write left the part writing
        the open row through the whole initialization wait.
@@ -107,7 +114,7 @@ First review
        PRECHARGE ALL.
      - reset_sdram, inside a write burst, with the SDRAM model checking the
        framebuffer
-     - passes: reset_sdram
+     - passes: reset_sdram (r20)
    * - 9
      - A payload length that did not match its codes hung the lane, and then
        the parser at the next table packet.
@@ -115,7 +122,7 @@ First review
      - Decode ends at the byte count or at 1,024 pixels. Missing pixels keep
        the reference, leftover bytes are dropped, and a status bit is set.
      - malformed (short and long payloads, each followed by a table packet)
-     - passes: malformed
+     - passes: malformed (r20)
    * - 10
      - With a 1.75 ns capture offset, SDRAM read capture missed setup at the
        slow corner by 0.24 to 0.36 ns once the falling input pad delay and
@@ -124,7 +131,10 @@ First review
      - Capture offset of at least 2.5 ns at slow, with a feedback clock from
        the ``sdram_clk`` pad as the fallback.
      - sign-off timing of ``sdram_dq`` inputs at slow and fast
-     - open: capture leaf of about 2.85 ns built in a clock tree trial; sign-off timing not run
+     - closed: sign-off timing of the ``sdram_dq`` inputs passed at slow
+       and fast (r20). The worst functional hold, +0.056 ns at fast, is on
+       ``sdram_dq``. Capture leaves 2.81 and 3.32 ns over the
+       ``clk_sdram`` mean in the layout's own estimate (r20)
    * - 11
      - A display delay chain of a quarter period (8.5 ns at slow) broke hold
        at the slow corner by 0.55 ns.
@@ -132,22 +142,26 @@ First review
      - Aim at 4.6 ns typical, between 2.9 ns fast and 8.0 ns slow, bounded by
        minimum and maximum delay constraints.
      - sign-off timing of the display outputs on both edges at slow and fast
-     - open: setup at the fast corner misses by 0.16 ns (run r08; see row
-       21)
+     - closed: setup at fast +0.172 ns and hold at slow +0.187 ns on the
+       falling ``disp_clk`` edge since run r15, kept through r20 (see
+       row 21)
    * - 12
      - A 2,480 um die overlapped the IO cells by 30 um once the kit's 70 um
        bond pads and seal ring offset were counted.
      - medium
      - Die of about 2,610 um for a 1,900 um core.
      - floorplan check script, placement run
-     - passes: floorplan check (r03, die 2,820 um)
+     - passes: floorplan check, the locked 2,820 um die, 21 pads a side,
+       keep-out clean (r20)
    * - 13
      - Lane bands of 310 um left a 39 um strip of logic under the tile RAM
        pins, about 75% dense before hold buffers and ECO space.
      - medium
      - Bands of about 360 um and a north strip of about 160 um.
      - placement run (local density and congestion of each band)
-     - passes at placement (bands at 49.6 to 54.1%, r03); open at global route (overflow)
+     - passes: utilization 52.9% at placement with every band within the
+       floorplan check's density limit, 52.2% after routing, 0 overflow
+       and 0 router markers (r20)
    * - 14
      - With a tile RAM against the west core edge, seven ``sdram_dq`` pads
        faced the macro and their capture flops could not sit beside them.
@@ -155,7 +169,8 @@ First review
      - A 70 um channel between the west core edge and the lane macros.
      - placement run (distance from each ``sdram_dq`` pad to its capture
        flop), floorplan check script
-     - passes at placement (capture flops 41 to 47 um from their pads, r02)
+     - distance not measured since r05 (46 to 54 um); the floorplan check
+       passes (r20) and the read capture passes sign-off timing (row 10)
    * - 15
      - The plan lost only one row burst between delta tiles, but the
        reference fetch ranked behind the other 31 write bursts, and delta
@@ -164,7 +179,7 @@ First review
      - A lane's reference read of row r follows its own write of row r, and
        delta streams are stated as SDRAM-bound near 24 Mpixel/s.
      - delta (reports its rate)
-     - passes: delta prints 40.5 Mpixel/s
+     - passes: delta, 40.51 Mpixel/s (r20)
 
 The review found sound the pad counts and sides, the macro area and the 52%
 arithmetic, the SRAM pin sides and orientations, SRAM access against the core
@@ -193,7 +208,7 @@ Second review
      - Such a tile goes to the next idle lane with an empty ring, and the
        parser streams its payload as the ring frees up.
      - oversize
-     - passes: oversize
+     - passes: oversize (r20)
    * - 17
      - After a reset of the core or SDRAM domain alone, the position
        scoreboard and the hold slots disagreed. A late completion could
@@ -203,14 +218,14 @@ Second review
        drained and the SDRAM domain reports quiet, then the whole scoreboard
        is cleared.
      - reset_core, reset_sdram
-     - passes: reset_core, reset_sdram
+     - passes: reset_core, reset_sdram (r20)
    * - 18
      - One hold slot per lane cost about 2.2% of throughput, more than the
        0.9% margin, whenever a second tile was held in the same window.
      - medium
      - Four hold slots per lane.
      - workload, raster
-     - passes: workload, raster
+     - passes: workload, raster (r20)
    * - 19
      - After a host or core reset alone, the parser restarted in the middle
        of a packet and could not find the next header.
@@ -219,7 +234,7 @@ Second review
        ``CONTROL.stream_start`` through the ring, and the next byte is a
        packet start.
      - reset_host, reset_core
-     - passes: reset_host, reset_core
+     - passes: reset_host, reset_core (r20)
    * - 20
      - Tile row 0 had no guard lines, so a row 0 tile could be written while
        line 0 was fetched, in particular right after scan-out was enabled.
@@ -228,7 +243,8 @@ Second review
        of blanking are row 0's guard, and scan-out starts at the first of
        them.
      - raster, reset_pixel
-     - passes: raster, reset_pixel; the raster run cannot tell a guard that is too short (verification notes)
+     - passes: raster, reset_pixel (r20); the raster run cannot tell a
+       guard that is too short (verification notes)
 
 Changes from the derivations
 ============================
@@ -277,11 +293,10 @@ reviewed by anyone outside the design.
        scan outputs enter ahead of the DDR muxes, and the chain has 13 cells.
      - sign-off timing of the display outputs; workload, raster and
        reset_pixel for the pixel order
-     - open: setup at the fast corner misses by 0.21 ns (run r09; 0.16 ns
-       in r08, from -1.15 ns in r07), because the pad's faster falling edge
-       and the chain's spread leave no cell count that fits both corners;
-       the testbench runs pass. Closed by the output stage change below
-       (run r15)
+     - closed by the output stage change below: setup at fast
+       +0.172 ns and hold at slow +0.187 ns since run r15, kept through
+       r20. Before it the miss was -1.15 ns (r07), -0.16 ns (r08),
+       -0.21 ns (r09) and -0.12 ns (r11 and r12)
 
 Review of the output stage change
 =================================
@@ -310,7 +325,8 @@ outright. Its findings and their state:
      - The trim is chosen from the routed sign-off slacks of the new
        placement, at both edges and both corners.
      - sign-off timing of the display outputs, func and shift
-     - closed (run r15)
+     - closed: func setup at fast +0.172 ns, hold at slow +0.187 ns, the
+       display outputs met in shift (run r15, kept through r20)
    * - 23
      - The cells placed beside a pad have no check against the north-east
        keep-out, and a display pad near it would put them inside.
@@ -318,7 +334,8 @@ outright. Its findings and their state:
      - The placement stage stops when a display cell lands on any placement
        blockage. The display pads end 46 um south of the keep-out.
      - placement stage, floorplan check (keep-out cells)
-     - closed
+     - closed: the release placement ran through, and the floorplan check
+       reads the keep-out clean (r20)
    * - 24
      - The specification still described the old chain, the scan outputs on
        both halves and blank display outputs in a pixel reset while
@@ -335,7 +352,9 @@ outright. Its findings and their state:
      - The project was searched for the old names; only documents held them,
        and they were changed.
      - sign-off exceptions and sdc checks, CI's early run
-     - closed
+     - closed: 17 exceptions, all matching, no layout-only constraints; the
+       exceptions and sdc checks passed in sign-off and in CI's early run
+       (r20)
 
 The reviewer found these sound: the clock sense of ``disp_clk`` through the
 mux with inputs tied to 0 and 1 (only the positive-unate select arc stays
@@ -346,3 +365,90 @@ layout-only constraints. It could not decide whether a chain may end on a
 falling-edge flop (the scan stitching puts those flops at the start of chain
 0, and the shift timing of run r15 passes) or how large the clock skew
 across the 15 select muxes is (covered by the routed sign-off timing).
+
+Review of the 130 MHz grade
+===========================
+
+One reviewer with no part in the plan of the 130 MHz grade
+``hamlet_fbdec_130``, given the requirements, the plan and the released
+project, worked the grade's budgets, testbench, constraints and limits
+through at 7.692 ns. Its findings are numbered on from the earlier ones, and
+their states name the runs still to cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 26
+     - The testbench had a constant-delay core clock only for the 4,348 ps
+       half period of 8.695 ns. At 7.692 ns each half cycle of 3,846 ps was
+       built from 21 small delays, and the runs took five to six times as
+       long, far past the bench's 40 s.
+     - medium
+     - A constant-delay clock for the grade's half period of 3,846 ps in the
+       testbench.
+     - bench time of all twelve runs at 8.695 and 7.692 ns (run r21)
+     - closed: the twelve runs took 39.2 s at 7.692 ns and 41.5 s at
+       8.695 ns beside layout runs (39.9 s in r20), r21
+   * - 27
+     - The bench's throughput check stayed at 9.5 Mpixel/s a lane. At
+       7.692 ns a mutant that adds one stall cycle to every literal pixel
+       gives about 10.0 a lane and passes.
+     - medium
+     - The goal scales with the core period: 9.5 x 8.695 / period a lane,
+       10.74 at 7.692 ns.
+     - the mutants check of the grade at its clock, and a stall mutant seen
+       to fail at 7.692 ns (run r21)
+     - fixed: the stall mutant fails at 9.98 Mpixel/s a lane (r21). Open:
+       the grade's mutants check cannot run while its reset_host run fails
+       on a fault of the released RTL (r21)
+   * - 28
+     - The core period stood in four places of the constraints: the clock,
+       its setup uncertainty, the crossing bounds and the ``rst_n``
+       assertion bound. A grade that changed only the clock would keep the
+       crossings and the reset bound at 8.695 ns, 1.0 ns past its cycle, and
+       no sign-off check reads those bounds.
+     - medium
+     - One variable, ``core_period`` (``CORE_PERIOD``, 8.695 by default),
+       from which all four follow. The release databases are rebuilt and
+       must keep their checksums, and the grade's hand-off SDC holds no
+       8.695, which the project's check ``scripts/check_sdc_period.tcl``
+       shows by evaluating that SDC.
+     - rebuild of the release databases compared by checksum (run r22);
+       the SDC period check of the grade's hand-off SDC
+     - closed: frozen and ECO DEF and GDS equal release 1.0's (r22); the
+       grade's hand-off SDC states 7.692 ns and holds no 8.695
+   * - 29
+     - The grade's first stated purpose, a full panel at 60 Hz
+       (36.9 Mpixel/s), is out of reach: three lanes at 130 MHz give at most
+       32.5 Mpixel/s.
+     - low
+     - The grade's purpose is stated as 13% more decode rate, 10.74 Mpixel/s
+       a lane (32.4 at three lanes).
+     - none needed
+     - closed: the grade's limits ask 10.74 Mpixel/s a lane
+   * - 30
+     - The tile RAM margin is 0.20 ns, not 0.25 ns, at the tree's 0.16 ns
+       clock slew. And a late capture leaf that is not a clock gate is not
+       set apart by the scan stitching, so its scan links need a hold check
+       in shift.
+     - low
+     - The budget corrected, and the shift hold of the links into the late
+       capture flops checked.
+     - shift hold at the fast corner in the grade's trial (run r23), and
+       sign-off shift hold once the grade is routed
+     - closed for the trial: links into the late capture leaves hold by
+       +0.208 ns in shift at the fast corner at the global route (r23);
+       sign-off shift hold not run yet
+
+The reviewer found these sound: the lane rate at the release's cycle count
+(10.81 Mpixel/s a lane at 130 MHz), the SDRAM load near 80%, the host bus
+load, the spare rows and hold slots at the faster lane, the code loop with
+the table RAM, the crossings and reset recovery, SRAM hold, static IR drop,
+shift mode and the modes of the limits.

@@ -7,7 +7,8 @@ others. Two more clocks leave the chip: ``sdram_clk`` is the ``clk_sdram`` pad
 clock taken ahead of its tree, and ``disp_clk`` is the pixel clock through a
 fixed delay line. The constraints are written per mode, ``constraints/func.sdc``
 and ``constraints/shift.sdc``, and both read ``constraints/board.tcl`` for the
-drivers, loads, derates and the reset bound. Every port is timed at its pin,
+drivers, loads and derates. Each mode bounds ``rst_n`` itself (section
+Exceptions). Every port is timed at its pin,
 against the clock edge at the clock's own pin, since every port has a pad.
 
 Clocks
@@ -25,7 +26,7 @@ Clocks
    * - ``clk_core``
      - port ``clk_core``
      - func
-     - 8.695
+     - 8.695 (``core_period``)
      - 0.261
      - 0.050
    * - ``clk_sdram``
@@ -73,6 +74,22 @@ Clocks
 
 The setup uncertainty is 3% of each period. Cells and nets are derated by 5%
 early and late in both modes.
+
+The core period is written once, as the variable ``core_period`` at the head
+of ``func.sdc``. It takes the environment variable ``CORE_PERIOD`` where one
+is set and 8.695 otherwise. The ``clk_core`` clock, its setup uncertainty (3%
+of the period, rounded to the picosecond: 0.261 ns at 8.695 ns), the bounds
+of the crossings with ``clk_core`` and the ``rst_n`` assertion bound all
+follow from it. The 115 MHz chip takes 8.695 ns, which its sign-off
+configurations also give. The 130 MHz grade ``hamlet_fbdec_130`` gives
+7.692 ns to its flow and its sign-off, and so gets 0.231 ns of uncertainty.
+The hand-off SDC of the views writes the figure of the level it was built
+for in place of the rule that sets ``core_period``, so that it stands alone,
+and ``scripts/check_sdc_period.tcl`` evaluates its ``func`` SDC: the clock,
+the uncertainty, every crossing bound with ``clk_core`` and the ``rst_n``
+bound must follow that period, and the text must hold no other level's core
+period. ``make check-views`` runs it. ``shift.sdc`` and ``board.tcl`` hold no
+core period.
 
 Both forwarded clocks are generated clocks on their output ports that follow
 combinational paths only, so a register on the way could never become a second
@@ -199,15 +216,16 @@ Exceptions
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - both
      - board straps in ``func``, held high by the tester in ``shift``
-   * - ``set_max_delay 8.695 -ignore_clock_latency`` and
-       ``set_false_path -hold`` from ``rst_n``
-     - both
+   * - ``set_max_delay $core_period -ignore_clock_latency`` (8.695 ns in
+       the 115 MHz chip) and ``set_false_path -hold`` from ``rst_n``, in the
+       RESET section of ``func.sdc``
+     - func
      - asynchronous assertion into the reset and soft reset synchronizers,
        and in test mode into every domain reset. Release is timed by the
        synchronizers, so only the assertion is bounded, to one core period.
-   * - ``set_max_delay -ignore_clock_latency`` of the shorter period and
-       ``set_false_path -hold`` between each ordered pair of the five
-       functional clocks
+   * - ``set_max_delay -ignore_clock_latency`` of the shorter period
+       (``core_period`` for ``clk_core``) and ``set_false_path -hold``
+       between each ordered pair of the five functional clocks
      - func
      - the clocks are asynchronous, and every crossing passes a synchronizer,
        a Gray-coded pointer or a word held while its flag crosses. The bound
@@ -231,10 +249,13 @@ Exceptions
      - shift
      - ``scan_en`` is held at 1, so no scan flop passes its data input. The
        paths carry nothing in shift and keep the scan period as their bound.
-   * - ``set_max_delay 50`` from ``rst_n``, in place of the core period
+   * - ``set_max_delay 50 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_n``
      - shift
      - in test mode ``rst_n`` reaches every flop's reset directly, and the
-       tester holds it inactive while it shifts
+       tester holds it inactive while it shifts, so its assertion has the
+       scan period, not the core period that bounds it in ``func``. Release
+       is timed by the synchronizers.
    * - ``set_false_path`` from a display high-half register to the falling
        ``disp_clk`` edge, and from a low-half register to the rising edge
      - func
@@ -332,10 +353,53 @@ figures, and the display cells are dont_touch, so its repair leaves them.
 Results
 =======
 
-The figures in this document come from the first full-chip synthesis at the real clocks (slow-corner Liberty,
-constraints of ``func``, RTL as of 04:51 UTC on the day of the run), followed by static timing of its netlist
-with ideal clocks and no wire parasitics at the slow and fast corners. The netlist has 74,748 cells, 15,025 of
-them registers. A second build that kept the units apart, only to count them, gave 75,740 cells:
+Release 1.0 (commit 651a0fa) went through the whole sign-off in runs r17
+(frozen design), r18 (ECO), r19 (both) and r20 (both, from the release commit
+itself), which left it OPEN on the ``sdram_dq`` pad load alone (run r13). The
+four runs built the same databases and gave the same figures, with
+``clk_core`` at 8.695 ns (runs/signoff.csv). Every timing check of sign-off
+passed in both modes at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, r17 to r20)
+     - Frozen design
+     - ECO
+   * - cells after synthesis
+     - 64,710
+     - 64,654
+   * - cells placed
+     - 77,251
+     - 77,415
+   * - func setup, slow / typical / fast (ns)
+     - +0.597 / +1.511 / +0.172
+     - +0.597 / +1.511 / +0.172
+   * - func hold, slow / typical / fast (ns)
+     - +0.187 / +0.218 / +0.056
+     - +0.187 / +0.218 / +0.056
+   * - shift setup, slow (ns); shift hold, fast (ns)
+     - +7.904; +0.082
+     - +7.904; +0.082
+   * - timing exceptions
+     - 17, all matching, no layout-only constraints
+     - 17, all matching
+
+The worst setup at the fast corner is on the display outputs, at the falling
+``disp_clk`` edge (section Display delay line), and the worst hold at the
+fast corner on ``sdram_dq`` (runs/runs.rst).
+
+First synthesis (run r01, LANES = 4)
+------------------------------------
+
+The figures below, and the pad delays of section SDRAM read capture, come
+from the first full-chip synthesis, run r01, made at LANES = 4 before the
+lane count became three. It ran at the real clocks (slow-corner Liberty,
+constraints of ``func``, RTL as of 04:51 UTC on the day of the run), followed
+by static timing of its netlist with ideal clocks and no wire parasitics at
+the slow and fast corners. The netlist had 74,748 cells, 15,025 of them
+registers. A second build that kept the units apart, only to count them, gave
+75,740 cells:
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +444,7 @@ them registers. A second build that kept the units apart, only to count them, ga
      - 157
      - 0
 
-The worst setup slack of each clock by the synthesis timing (ideal clocks, wires by fan-out):
+The worst setup slack of each clock by the synthesis timing of r01 (ideal clocks, wires by fan-out):
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +474,9 @@ The worst setup slack of each clock by the synthesis timing (ideal clocks, wires
      - +3.19
      - ``disp_data`` outputs
 
-The synthesis estimate of the layout puts the worst path 0.40 ns over the core period, on ``rst_n`` through
-the test-mode reset muxes to every reset pin, which is the bound of the reset in ``shift``. The read capture
-paths from ``sdram_dq`` are not timed in synthesis, because the late leaf exists only after layout. In the
-static timing of the netlist the reset, crossing and clock paths are dominated by nets that synthesis leaves
-unbuffered for the layout, so their slacks there say nothing yet.
+The synthesis estimate of the layout put the worst path 0.40 ns over the core period, on ``rst_n`` through
+the test-mode reset muxes to every reset pin. The core period then bounded ``rst_n`` in both modes; ``shift``
+has bounded it by the 50 ns scan period since run r07. The read capture paths from ``sdram_dq`` were not timed
+in synthesis, because the late leaf exists only after layout. In the static timing of the netlist the reset,
+crossing and clock paths were dominated by nets that synthesis leaves unbuffered for the layout, so their
+slacks there said nothing.

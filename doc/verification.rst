@@ -105,8 +105,10 @@ took 32.9 s together, four at a time on the same loaded machine.
      - Literal tiles at scattered positions, 8.9 bits a pixel, scan-out at the
        panel timing. Rate of tile pixels written to SDRAM between two whole
        rounds of ``LANES`` tiles (figures ``mpixel_s``, ``cycles``, ``lanes``),
-       against 9.5 Mpixel/s per lane. A lane that waits on write-back or a
-       code loop longer than four cycles shows as a lower rate.
+       against 9.5 Mpixel/s per lane at 8.695 ns. The goal scales with the
+       core period (9.5 x 8.695 / period, 10.74 at the 130 MHz grade's
+       7.692 ns). A lane that waits on write-back or a code loop longer than
+       four cycles shows as a lower rate.
      - 1, 2, 3
      - pass
      - 0.92
@@ -288,8 +290,9 @@ third in resuming waiting processes. We made three changes in the bench:
   phases, the watchdog, the two ``rst_n`` pulses, the reset hold, the settle
   poll and the random ``rst_n`` point. One such delay makes Verilator prepare
   for ``#0`` at every time step. All delays are now constants. The clocks have
-  fixed half periods, and ``clk_core`` falls back to steps of 1 ns down to
-  1 ps for a ``+period_ns`` other than 8.695. Long waits are loops of 1 us
+  fixed half periods, ``clk_core`` among them at 8.695 ns and at the
+  130 MHz grade's 7.692 ns, and it falls back to steps of 1 ns down to 1 ps
+  for any other ``+period_ns``. Long waits are loops of 1 us
   (workload 2.9 s to about 2 s).
 * The SDRAM model woke 2.5 ns and 6.0 ns after every ``clk_sdram`` edge to
   time ``sdram_dq``. It now wakes only after an edge that drives or releases
@@ -498,6 +501,17 @@ Known weaknesses
   strobes alone. It shifts no pattern, because the RTL has no chains, and it
   cannot tell the direct domain resets of test mode from the synchronized
   ones.
+
+* Two faults of the released RTL show only at some clock phases and
+  dictionaries, so the bench's fixed seeds pass on release 1.0 (run r21).
+  With the host reset seen by the stream parser in ``S_DISPATCH``, the
+  tile is dropped but its position is still set busy, and the resent tile
+  for that position waits for ever (reset_host at seed 1 and 7.692 ns; at
+  8.695 ns seeds 35, 88 and 95 of 1 to 300). With a color twice among
+  dictionary entries 0 to 15, the color cache moves the entry that was hit,
+  while the section Color cache of the interface notes and the reference
+  model move the first entry of that color (seeds 114, 123 and 151). Neither
+  is fixed: the grade's plan admits RTL changes only from a timing report.
 
 Mutants
 -------

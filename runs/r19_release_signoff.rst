@@ -11,7 +11,7 @@ of the RTL and testbench, flow/eco.tcl on the frozen routed database, the
 finish, GDS, views, the ECO's sign-off configuration and its own checks.
 The whole target took 2 hours 49 minutes (peak memory 13.7 GB) and exited 0.
 
-Commit 8494deb differs from the release commit 651a0fa (tag ``v1.0``) only in
+Commit 8494deb differs from the release commit 651a0fa only in
 README.rst, doc/ and runs/, none of which is an input of the flow, the
 testbench or the sign-off configuration. The final DEF of the frozen design
 equals that of r17 and the ECO's equals that of r18 (same checksums), and

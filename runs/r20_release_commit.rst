@@ -3,15 +3,15 @@ r20: release 1.0, whole sign-off of the release commit itself
 ==============================================================
 
 Runs r17, r18 and r19 ran from commits whose flow inputs equal those of
-release 1.0, but none from the tagged commit 651a0fa itself. So ``make
-signoff`` ran once more in a fresh clone checked out at the tag ``v1.0``,
-with an empty build folder, 12 sign-off cores and 8 layout threads. It
-synthesized the RTL, laid out the frozen design to a routed, filled GDS with
-seal ring, wrote its views, ran the whole sign-off with ``--record`` and the
-project's own checks, and then did the same for the ECO from the frozen
-routed database. The whole target took 3 hours 25 minutes (peak memory
-14.2 GB) and exited 0. It ran 35 minutes longer than r19 because the CI
-check below shared the machine during its first half hour.
+release 1.0, but none from the release commit 651a0fa itself. So ``make
+signoff`` ran once more in a fresh clone checked out at commit 651a0fa
+(release 1.0), with an empty build folder, 12 sign-off cores and 8 layout
+threads. It synthesized the RTL, laid out the frozen design to a routed,
+filled GDS with seal ring, wrote its views, ran the whole sign-off with
+``--record`` and the project's own checks, and then did the same for the ECO
+from the frozen routed database. The whole target took 3 hours 25 minutes
+(peak memory 14.2 GB) and exited 0. It ran 35 minutes longer than r19
+because the CI check below shared the machine during its first half hour.
 
 Verdicts::
 
@@ -84,9 +84,9 @@ report.
 CI on the release commit
 ========================
 
-The CI script ran in a second fresh clone at ``v1.0`` with an empty build
-folder and an empty home folder. It passed in 1,537 s (at a lower priority,
-beside this run's synthesis and layout)::
+The CI script ran in a second fresh clone at commit 651a0fa with an empty
+build folder and an empty home folder. It passed in 1,537 s (at a lower
+priority, beside this run's synthesis and layout)::
 
     PASS  lock         2 of 2 items passed
     PASS  design       14 of 14 items passed

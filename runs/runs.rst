@@ -211,7 +211,7 @@ otherwise. Area is the standard cell area without macros and pads.
      - 1.40
 
    * - r19 release 1.0, one whole ``make signoff`` of both databases
-     - 8494deb (flow inputs equal to those of v1.0)
+     - 8494deb (flow inputs equal to those of commit 651a0fa, release 1.0)
      - sign-off, frozen and ECO (both OPEN, pad load only)
      - +0.172 (fast display outputs); func slow +0.597
      - 0
@@ -221,8 +221,8 @@ otherwise. Area is the standard cell area without macros and pads.
      - 77,251 placed; ECO 77,415 (232 changed)
      - 1.40
 
-   * - r20 release 1.0, ``make signoff`` of the tagged commit itself
-     - 651a0fa (tag ``v1.0``)
+   * - r20 release 1.0, ``make signoff`` of the release commit itself
+     - 651a0fa (release 1.0)
      - sign-off, frozen and ECO (both OPEN, pad load only)
      - +0.172 (fast display outputs); func slow +0.597
      - 0
@@ -232,10 +232,45 @@ otherwise. Area is the standard cell area without macros and pads.
      - 77,251 placed; ECO 77,415 (232 changed)
      - 1.40
 
+   * - r21 testbench at 8.695 and 7.692 ns, stall check
+     - afa7945 (bench), patched copy for 7.692 ns
+     - bench, 11 of 12 at 7.692 ns (reset_host), 12 of 12 at 8.695 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - r22 release 1.0 rebuilt with one core period variable
+     - e170699, clean clone
+     - GDS, frozen and ECO, equal to r20 by checksum
+     - as r20 (same DEF)
+     - as r20
+     - as r20
+     - as r20
+     - as r20
+     - 77,251 placed; ECO 77,415
+     - 1.40
+
+   * - r23 130 MHz grade, trial with the clock schedule
+     - af539d3
+     - global route (detailed route and route fix as a probe)
+     - +0.498 at the global route (clk_core, lane 2 length decode); +0.574
+       routed; -0.007 after the route fix
+     - 0 at the global route
+     - +0.100 at the global route, shift +0.100
+     - 0
+     - 0 router markers
+     - 64,727 after synthesis
+     - not measured
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
 r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst, r12_eco_signoff.rst,
 r13_sdram_dq_pad_load.rst, r14_equivalence_rtl.rst, r15_display_output_stage.rst, r16_eco_repair.rst,
 r17_release_frozen.rst, r18_release_eco.rst, r19_release_signoff.rst,
-r20_release_commit.rst.
+r20_release_commit.rst, r21_bench_both_periods.rst, r22_release_rebuild.rst,
+r23_grade_trial.rst.
