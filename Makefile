@@ -259,7 +259,7 @@ GRADE_PERIOD := 7.692
 GRADE_RTL_FILES = $(addprefix $(GRADE_DIR)/src/,$(RTL_FILES))
 GRADE_MAKE = $(MAKE) CORE_PERIOD=$(GRADE_PERIOD) LEVEL_SETTINGS=flow/hamlet_fbdec_130.tcl \
 	LAYOUT_DIR=$(GRADE_DIR)/layout SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES='$(GRADE_RTL_FILES)' \
-	EQ_DIR=$(GRADE_DIR)/eqcheck EQ_LAYOUT_DIR=$(GRADE_DIR)/eqcheck_layout
+	EQ_DIR=$(GRADE_DIR)/equivalence EQ_LAYOUT_DIR=$(GRADE_DIR)/equivalence_layout
 
 $(GRADE_DIR)/src.sig: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) doc/interface.rst design.json FORCE
 	@$(SIGN)
