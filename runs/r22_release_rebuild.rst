@@ -33,21 +33,26 @@ Results
    * - database
      - release run r20
      - rebuild in the working tree
-     - rebuild of a clean clone of e170699
+     - clean clone of e170699
+     - clean clone of 84153b0
    * - frozen ``final.def``
      - 67f54518628b14b7…
+     - equal
      - equal
      - equal
    * - frozen ``final.gds`` (dates zeroed)
      - 10251d5cbd490649…
      - equal
      - equal
+     - equal
    * - ECO ``final.def``
      - ba7b082235ebabdc…
      - equal
      - equal
+     - equal
    * - ECO ``final.gds`` (dates zeroed)
      - 682532ec2c71eb8b…
+     - equal
      - equal
      - equal
 
@@ -56,14 +61,21 @@ and 8 synthesis threads, beside the grade's trial, and took 48 minutes. Its
 synthesized netlist, and the DEF written after placement, the clock tree and
 the detailed route, each equal those of r20 byte for byte, so the shift
 constraints without the overridden 8.695 ns ``rst_n`` bound time the same
-paths. The second ran ``make gds eco check-release`` in a fresh clone of
-commit e170699 with an empty build folder::
+paths. The second and third ran ``make gds eco check-release`` in fresh
+clones of commits e170699 and 84153b0 with empty build folders, in 44 and 42
+minutes. Between the two the grade's hold padding changed in the route fix
+stage, which the released levels do not run. Both gave::
 
     PASS frozen_def
     PASS frozen_gds
     PASS eco_def
     PASS eco_gds
     layout_checksums: PASS 4 of 4
+
+The plain checksum of a GDS still changes from build to build: the three
+frozen GDS files of this run have sha256 61fffd6e…, a2e8ea11… and 53f5b76c…,
+and none matches the e5a1e242… of an earlier build of release 1.0, while
+all give 10251d5c… with the dates zeroed.
 
 The hand-off SDC of the frozen design now states ``set core_period 8.695``
 and derives the four figures from it. ``scripts/check_sdc_period.tcl`` reads
