@@ -19,7 +19,10 @@ Synthesis at 7.692 ns gave 64,727 cells against 64,730 for the released RTL
 at 8.695 ns, in under a minute. After placement, with ideal clocks,
 ``clk_core`` had +0.242 ns, on lane 1's tile RAM read into
 ``u_tile_port.read_data[46]``. The released placement had +1.219 ns there,
-so the period alone accounts for the difference.
+so the period alone accounts for the difference. The floorplan check passed
+on the grade's placement: the locked 2,820 um die, 52.9% utilization, lane
+bands at 52.5%, 49.5% and 49.1%, the keep-out clean, 21 pads a side, and
+chains of 3,304, 3,304, 3,304 and 3,301 flops.
 
 The release's own sign-off report (func, slow) showed where the grade
 starts. Eleven ``clk_core`` ends had under 1.0 ns at 115 MHz and all miss at
