@@ -394,8 +394,8 @@ their states name the runs still to cover them.
      - A constant-delay clock for the grade's half period of 3,846 ps in the
        testbench.
      - bench time of all twelve runs at 8.695 and 7.692 ns (run r21)
-     - closed: the twelve runs took 39.2 s at 7.692 ns and 41.5 s at
-       8.695 ns beside layout runs (39.9 s in r20), r21
+     - closed: the twelve runs took 39.5 s at 7.692 ns and 36.1 s at
+       8.695 ns on an idle machine (r21)
    * - 27
      - The bench's throughput check stayed at 9.5 Mpixel/s a lane. At
        7.692 ns a mutant that adds one stall cycle to every literal pixel

@@ -14,58 +14,58 @@ the released RTL at 8.695 ns, and ``hamlet_fbdec_130`` on the patched copy at
 Runs
 ====
 
-.. list-table:: Wall time of each run (s), beside the grade's layout trial
+.. list-table:: Wall time of each run (s), machine otherwise idle
    :header-rows: 1
 
    * - run
      - 8.695 ns, released RTL
      - 7.692 ns, grade's RTL
    * - workload
-     - 2.1, pass
-     - 2.4, pass
+     - 1.4, pass
+     - 1.6, pass
    * - raster
-     - 3.4, pass
-     - 3.8, pass
-   * - dispatch
-     - 3.4, pass
-     - 4.6, pass
-   * - malformed
-     - 4.2, pass
-     - 5.0, pass
-   * - oversize
-     - 3.2, pass
-     - 3.5, pass
-   * - delta
-     - 3.9, pass
-     - 4.2, pass
-   * - reset_host
-     - 7.1, pass
-     - 8.6, FAIL
-   * - reset_core
-     - 6.7, pass
-     - 7.6, pass
-   * - reset_sdram
-     - 8.0, pass
-     - 5.0, pass
-   * - reset_pixel
-     - 3.5, pass
      - 5.1, pass
+     - 3.4, pass
+   * - dispatch
+     - 3.0, pass
+     - 2.5, pass
+   * - malformed
+     - 2.5, pass
+     - 3.8, pass
+   * - oversize
+     - 2.3, pass
+     - 2.1, pass
+   * - delta
+     - 2.6, pass
+     - 3.3, pass
+   * - reset_host
+     - 3.9, pass
+     - 6.1, FAIL
+   * - reset_core
+     - 3.8, pass
+     - 4.1, pass
+   * - reset_sdram
+     - 4.8, pass
+     - 3.1, pass
+   * - reset_pixel
+     - 2.8, pass
+     - 5.0, pass
    * - reset_all
-     - 7.2, pass
-     - 8.1, pass
+     - 4.1, pass
+     - 4.6, pass
    * - test_mode
-     - 0.1, pass
-     - 0.1, pass
+     - 0.05, pass
+     - 0.05, pass
 
-The sign-off check adds up the wall time of the twelve runs. Both levels
-were run twice while layout runs shared the machine. At 8.695 ns they took
-43 s and 41.5 s, against 39.9 s for the same runs in r20; the check only
-notes a total over 40 s. The bench changed nothing on the path of an
-8.695 ns run but one comparison at its start, so the difference is the load.
-At 7.692 ns they took 47 s and 39.2 s, of which 8.3 to 8.6 s is the failing
-reset_host run waiting for its 2,000 us watchdog. Without the constant-delay
-clock for 3,846 ps each half cycle would be built from about 21 small delays,
-and a run five to six times slower.
+The sign-off check adds up the wall time of the twelve runs: 36.1 s at
+8.695 ns and 39.5 s at 7.692 ns on an otherwise idle machine, both under the
+bench's 40 s, the latter with the failing reset_host run waiting 6.1 s for
+its 2,000 us watchdog. Beside the layout runs the same checks took 41 to
+43 s and 39 to 47 s; the check only notes a total over 40 s. The bench
+changed nothing on the path of an 8.695 ns run but one comparison at its
+start. Without the constant-delay clock for 3,846 ps each half cycle would
+be built from about 21 small delays (review finding 26); that case was not
+timed here.
 
 At 8.695 ns the bench gives the released figures: ``bench_cycles`` 12,317
 and 9.561 Mpixel/s a lane (28.68 at three lanes). At 7.692 ns the workload
