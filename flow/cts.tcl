@@ -643,7 +643,7 @@ if {$hold_branch_gap ne ""} {
   hold_on_branches fast $hold_margin $hold_branch_gap $hold_branch_end_slack -placement
   set protected_nets [protect_setup_nets $hold_protect_slack]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # SHIFT MODE HOLD
 
@@ -657,7 +657,7 @@ estimate_parasitics -placement
 if {$hold_branch_gap ne ""} {
   hold_on_branches fast_shift $hold_margin $hold_branch_gap $hold_branch_end_slack -placement
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 if {$hold_branch_gap ne ""} {
   unset_dont_touch $protected_nets
 }

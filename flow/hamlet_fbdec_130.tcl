@@ -18,3 +18,6 @@ set table_ram_clock_lag 0.40
 # +1.20 ns in r23).
 set hold_branch_gap 1.0
 set hold_protect_slack 1.5
+# Hold repair otherwise also pads ends that meet its margin: the route fix
+# added 412 cells in func without this option and 6 with it (r23).
+set hold_repair_options {-hold_missed_only}

@@ -30,7 +30,11 @@ proc hold_on_branches {scene hold_margin gap end_slack estimate} {
       set target ""
       for {set index [expr {[llength $points] - 2}]} {$index > 0} {incr index -1} {
         set point_pin [get_property [lindex $points $index] pin]
-        if {[get_property $point_pin direction] eq "input" && [get_property $point_pin slack_max] >= $branch_slack} {
+        if {[get_property $point_pin direction] ne "input" || [get_property $point_pin slack_max] < $branch_slack} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property $point_pin instance]]]
+        if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
           set target $point_pin
           break
         }
@@ -50,11 +54,15 @@ proc hold_on_branches {scene hold_margin gap end_slack estimate} {
   puts "Hold on branches: $inserted delay cells for [llength $ends] ends on setup-critical nets, $left with no branch"
 }
 
-# Nets whose driver has less than the given setup slack through it are kept
-# from the hold repair that follows, so that it pads only where no such path
-# passes.
+# Nets whose driver has less than the given setup slack through it, and
+# those drivers, are kept from the hold repair that follows, so that it pads
+# and sizes only where no such path passes. Marking the nets alone did not
+# stop the route fix from sizing a buffer on them into a delay cell. What
+# was dont_touch before stays out of the list, so that the caller can clear
+# the list afterwards.
 proc protect_setup_nets {slack} {
-  set names {}
+  set nets {}
+  set drivers {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
@@ -62,15 +70,21 @@ proc protect_setup_nets {slack} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set driver [$iterm getInst]
         if {[get_property $pin slack_max] < $slack} {
-          lappend names [$net getName]
+          if {![$net isDoNotTouch]} {
+            lappend nets [$net getName]
+          }
+          if {![$driver isDoNotTouch] && ![$driver isFixed]} {
+            lappend drivers [$driver getName]
+          }
         }
         break
       }
     }
   }
-  set protected [get_nets $names]
+  set protected [concat [get_nets $nets] [get_cells [lsort -unique $drivers]]]
   set_dont_touch $protected
-  puts "Hold repair kept off [llength $protected] nets with under $slack ns of setup slack"
+  puts "Hold repair kept off [llength $nets] nets with under $slack ns of setup slack and their drivers"
   return $protected
 }

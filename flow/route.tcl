@@ -79,7 +79,7 @@ if {$hold_branch_gap ne ""} {
   hold_on_branches fast $hold_margin $hold_branch_gap $hold_branch_end_slack -global_routing
   set protected_nets [protect_setup_nets $hold_protect_slack]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Shift hold, repaired at the clock tree, is kept under repair here too.
 read_sdc -mode shift $shift_sdc_file
@@ -88,7 +88,7 @@ define_scene fast_shift -mode shift -liberty $fast_libs
 if {$hold_branch_gap ne ""} {
   hold_on_branches fast_shift $hold_margin $hold_branch_gap $hold_branch_end_slack -global_routing
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 if {$hold_branch_gap ne ""} {
   unset_dont_touch $protected_nets
 }

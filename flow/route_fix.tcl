@@ -72,13 +72,13 @@ if {$hold_branch_gap ne ""} {
   hold_on_branches fast $hold_margin $hold_branch_gap $hold_branch_end_slack ""
   set protected_nets [protect_setup_nets $hold_protect_slack]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Shift hold stays repaired as at the clock tree and the global route.
 read_sdc -mode shift $shift_sdc_file
 define_scene slow_shift -mode shift -liberty $slow_libs
 define_scene fast_shift -mode shift -liberty $fast_libs
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 if {$hold_branch_gap ne ""} {
   unset_dont_touch $protected_nets
 }

@@ -203,6 +203,7 @@ set hold_branch_end_slack 2.5      ;# ends with less setup slack than this are p
 set hold_branch_cell sg13g2_dlygate4sd3_1
 set hold_branch_rounds 6           ;# delay cells per end at most
 set hold_protect_slack 1.0         ;# nets of paths with less setup slack get no hold padding
+set hold_repair_options {}
 
 # LEVEL
 
