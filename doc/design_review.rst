@@ -444,8 +444,8 @@ their states name the runs still to cover them.
      - shift hold at the fast corner in the grade's trial (run r23), and
        sign-off shift hold once the grade is routed
      - closed for the trial: links into the late capture leaves hold by
-       +0.208 ns in shift at the fast corner at the global route (r23);
-       sign-off shift hold not run yet
+       +0.105 ns in shift at the fast corner at the global route, +0.106 ns
+       after the route fix (r23); sign-off shift hold not run yet
 
 The reviewer found these sound: the lane rate at the release's cycle count
 (10.81 Mpixel/s a lane at 130 MHz), the SDRAM load near 80%, the host bus

@@ -987,6 +987,61 @@ equivalence checks. A short script counts the instances that the ECO added,
 removed, moved, resized or reconnected against the start layout.
 
 
+130 MHz grade
+=============
+
+The grade ``hamlet_fbdec_130`` is the same chip with ``clk_core`` at
+7.692 ns (130 MHz) and 0.231 ns of setup uncertainty. Every other clock,
+port budget, board load, corner and limit stays as in the 115 MHz chip, and
+so do the die of 2,820 um, the pad ring, the keep-out, the eight SRAMs and
+LANES = 3. Its RTL is the frozen RTL with the ECO's patch, since the driver
+has moved to saturating deltas, and ``make`` applies the patch to a copy as
+for the ECO. The grade has its own build folder, sign-off configuration and
+limits, and its own layout from synthesis on.
+
+The lane rate scales with the clock, so the grade's goal is
+9.5 x 130 / 115 = 10.74 Mpixel/s a lane, 13% more than the 115 MHz chip.
+The release's workload took 12,317 cycles, which is 10.81 a lane at
+7.692 ns, so the goal leaves 0.6%. A full panel at 60 Hz (36.9 Mpixel/s)
+would take 147.5 MHz at three lanes, beyond what the tile RAM allows.
+
+Budgets at the slow corner with the 5% late derate:
+
+- Tile RAM read: 6.50 ns clock to output at the tree's 0.16 ns clock slew,
+  6.82 ns derated. With 0.12 ns of wire and buffer, 0.32 ns of setup and the
+  uncertainty the path takes 7.49 ns, which leaves 0.20 ns for skew between
+  the RAM clock pin and its capture flops.
+- Table RAM read: about 5.71 ns derated, 6.26 ns with setup and uncertainty,
+  so its read side spares about 1.4 ns.
+- Code loop: four cycles a code, 30.8 ns. The table RAM address is driven by
+  logic, and the release placed it at +0.597 ns at 8.695 ns, about -0.38 ns
+  at 7.692 ns.
+- SDRAM: about 80% of the peak (scan-out 39%, writes 36%, held tiles 5%).
+  Host bus: about 36 of 48 MB/s.
+
+The clock tree therefore schedules the lanes' RAMs. Each tile RAM clock is
+fed at least 0.25 ns ahead of its lane's registers where the tree has a net
+near it, its 64 read capture flops are put on late leaves at least 0.30 ns
+behind them, and the stage after the capture flops gives up that time. Each
+table RAM clock is at least 0.40 ns behind its lane, so the code loop into
+its address gains what the read side spares. Hold delay for an end with
+under 2.5 ns of setup slack goes on the short branch of its hold path, and
+hold repair keeps off nets and drivers with under 1.5 ns of setup slack and
+pads only ends that miss its margin, so that it does not pad the segment
+that the code loop shares. A late capture
+leaf is not a clock gate, so the scan stitching does not keep it apart, and
+the scan links into it are checked for hold in shift. The settings are in
+``flow/hamlet_fbdec_130.tcl``; run r23 records the trial.
+
+An RTL change of the grade comes only from a timing report of the grade
+that placement, clock scheduling and sizing cannot close. It keeps every
+cycle count of the interface and the code loop, is covered by the testbench
+as it stands, has the grade's netlist proved against the grade's RTL, gets a
+fresh plan review, and goes in as a patch on top of the ECO's patch. There is
+none yet. The two faults of the released RTL that run r21 found (a host
+reset in the parser's dispatch cycle, and a color twice among the first 16
+dictionary colors) are open in both the 115 MHz chip and the grade.
+
 Sizing
 ======
 

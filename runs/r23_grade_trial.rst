@@ -4,9 +4,10 @@ r23: 130 MHz grade, trial to the global route
 
 The grade ``hamlet_fbdec_130`` is the frozen RTL with the saturating-delta
 patch, synthesized and laid out afresh with ``clk_core`` at 7.692 ns. This
-trial took it from synthesis through the released floorplan, pads, macro
+trial, in its final form with the flow of commit 44f8165, took it from synthesis through the released floorplan, pads, macro
 bands, power grid, scan, placement and clock tree to the global route with
-its repairs, all at 8 layout threads, and then on to the detailed route. Every slack below is at the slow
+its repairs, all at 8 layout threads, and then on to the detailed route and
+the route fix stage. Every slack below is at the slow
 corner with the 5% derates and the grade's 0.231 ns setup uncertainty,
 except hold, which is at the fast corner. The report of each stage comes
 from ``scripts/path_groups.tcl``, which gives the worst path of each group;
@@ -63,9 +64,19 @@ than 2.5 ns of setup slack now goes before the last pin of its hold path
 whose setup slack is at least 1.0 ns above the end's
 (``flow/hold_branches.tcl``), here 75 delay cells for 21 ends at the tree.
 The hold repairs that follow keep off every net whose driver has under
-1.5 ns of setup slack (3,289 nets at the tree). Before that, the
-global route's hold repair had put 1.6 ns of delay cells back into lane 0's
-code loop (+0.129 ns at the global route).
+1.5 ns of setup slack and off those drivers (3,289 nets at the tree), and
+pad only ends that miss their margin (``-hold_missed_only``). Each of these
+came from a trial that showed the repair at work on the code loop:
+
+- With the hold repair free, the global route's repair put 1.6 ns of delay
+  cells back into lane 0's code loop (+0.129 ns at the global route).
+- With the nets along the four worst paths of each end kept from it, the
+  route fix padded a net those paths had missed.
+- With every such net kept from it, the route fix sized a buffer on one of
+  them into a delay cell and still put delay cells in front of the address
+  pins, which met hold already (lane 2's code loop from +1.15 to -0.007 ns).
+- With the drivers kept as well, the route fix left +0.037 ns, and with the
+  repair padding only ends that miss, +0.153 ns.
 
 .. list-table:: Worst slack of each group (ns)
    :header-rows: 1
@@ -75,71 +86,84 @@ code loop (+0.129 ns at the global route).
      - tree, schedule
      - global route
      - detailed route
+     - route fix
    * - code loop into table RAM address, lanes 0 / 1 / 2
      - +0.076 / +0.148 / +0.118
-     - +0.585 / +1.066 / +0.632
-     - +0.867 / +1.104 / +0.751
-     - +1.141 / +1.047 / +1.199
+     - +0.586 / +1.058 / +0.627
+     - +0.894 / +1.064 / +0.744
+     - +1.126 / +0.922 / +1.210
+     - +0.403 / +0.153 / +0.408
    * - tile RAM read, lanes 0 / 1 / 2
      - +0.194 / +0.215 / +0.209
-     - +0.801 / +0.586 / +0.687
-     - +0.787 / +0.579 / +0.697
-     - +0.802 / +0.574 / +0.700
+     - +0.801 / +0.585 / +0.688
+     - +0.791 / +0.575 / +0.695
+     - +0.800 / +0.565 / +0.701
+     - +0.802 / +0.566 / +0.706
    * - table RAM read, lanes 0 / 1 / 2
      - +1.038 / +1.042 / +1.594
-     - +0.845 / +0.686 / +1.250
-     - +0.842 / +0.640 / +1.252
-     - +0.827 / +0.647 / +1.245
+     - +0.845 / +0.687 / +1.250
+     - +0.834 / +0.591 / +1.254
+     - +0.842 / +0.649 / +1.242
+     - +0.839 / +0.648 / +1.219
    * - delta channels and clamp
      - +1.135
-     - +1.474
-     - +1.445
-     - +1.309
+     - +1.480
+     - +1.416
+     - +1.294
+     - +1.286
    * - all ``clk_core`` paths
      - +0.076
      - +0.585
-     - +0.498 (lane 2 length decode)
-     - +0.574 (tile RAM read, lane 1)
+     - +0.506 (lane 2 length decode)
+     - +0.565 (tile RAM read, lane 1)
+     - +0.153 (code loop, lane 1)
    * - crossings from and into ``clk_core`` (7.692 ns bounds)
      - +2.944 / +2.473
-     - +3.081 / +2.572
-     - +3.047 / +2.419
-     - +2.937 / +2.447
+     - +3.081 / +2.576
+     - +3.048 / +2.425
+     - +2.944 / +2.192
+     - +2.944 / +2.207
    * - SDRAM read capture, setup / fast hold
      - +1.381 / +2.168
-     - +1.387 / +2.155
-     - +1.387 / +2.179
-     - +0.917 / +2.348
+     - +1.386 / +2.157
+     - +1.384 / +2.136
+     - +0.917 / +2.307
+     - +0.918 / +2.307
    * - ``clk_core`` hold, fast
      - +0.081
      - +0.080
-     - +0.100
-     - +0.088
+     - +0.102
+     - +0.076
+     - +0.102
    * - shift hold, fast; links into late leaves
      - +0.081; +0.109
-     - +0.080; +0.120
-     - +0.100; +0.208
-     - +0.088; +0.207
+     - +0.080; +0.121
+     - +0.101; +0.105
+     - +0.076; +0.106
+     - +0.101; +0.106
    * - overflow; router markers
      - not run
      - not run
      - 0
      - 0; 0
+     - 0; 0
 
-The tile RAM inputs keep over 5.4 ns of setup slack and +0.10 ns of hold at
-the fast corner. The late capture leaves are not clock gates, so the scan
-stitching does not keep them apart; the scan links into them (and into the
-SDRAM read capture flops) hold by +0.208 ns in shift at the fast corner.
+The tile RAM inputs keep over 5.4 ns of setup slack and about +0.10 ns of
+hold at the fast corner. The late capture leaves are not clock gates, so
+the scan stitching does not keep them apart; the scan links into them (and
+into the SDRAM read capture flops) hold by +0.105 ns in shift at the fast
+corner at the global route.
 
 With no overflow and the code loop over 0.7 ns at the global route, the
 trial went on to the detailed route, which ended with no router marker and
-``clk_core`` at +0.574 ns on extracted routes. The route fix stage then
-took it to -0.007 ns (lane 2's code loop into the table RAM address). Its
-hold repair added 392 cells in func and 1,307 in shift, where over 400 ends
-lay within the 0.1 ns hold margin, and on lane 2's code loop it sized a
-buffer into a delay cell (0.85 ns) and put three delay cells (1.32 ns) into
-the path, though the nets were marked dont_touch. The routed trial is not the
-grade's result; the figures above stop at the detailed route.
+``clk_core`` at +0.565 ns on extracted routes, and to the route fix stage.
+That stage still takes 0.4 ns from the code loop. Its hold repair added 6
+cells in func and 720 in shift, and its detailed placement and new routes of
+the changed nets move cells of the code loop, whose path also carries delay
+cells that the tree's shift repair put on nets that were not yet critical
+then. The layout's slack is the layout timer's, not sign-off's; the slow
+corner's hold on ``disp_clk`` reads -0.54 ns there, as in the release runs,
+where sign-off read +0.187 ns.
 
 Lane regions, tried and left out
 ================================
@@ -157,12 +181,10 @@ flow.
 What we would change next
 =========================
 
-- Keep the route fix's hold repair off the code loop. Marking nets
-  dont_touch did not stop it from sizing a cell on them into a delay cell or
-  padding them. The route fix should pad only ends that miss hold, on their
-  branches as the earlier stages do, and leave the shift ends that meet hold
-  but lie within the 0.1 ns margin, which cost 1,307 cells.
-- Lane 2's length decode (``window_reg`` to ``length_onehot``, +0.498 ns at
+- Keep the code loop out of the route fix's moves: no hold repair of shift
+  ends that meet hold but lie within the 0.1 ns margin, and padding of the
+  tree's shift hold only on nets that are not near-critical after routing.
+- Lane 2's length decode (``window_reg`` to ``length_onehot``, +0.506 ns at
   the global route) and the code loop both start from ``context_reg``, whose
   fan-out repair built as chains of single-strength buffers (four stages and
   1.7 ns after the tree). A tree of proper drive for those nets comes before

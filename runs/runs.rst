@@ -255,12 +255,12 @@ otherwise. Area is the standard cell area without macros and pads.
      - 1.40
 
    * - r23 130 MHz grade, trial with the clock schedule
-     - af539d3
+     - 44f8165
      - global route (detailed route and route fix as a probe)
-     - +0.498 at the global route (clk_core, lane 2 length decode); +0.574
-       routed; -0.007 after the route fix
+     - +0.506 at the global route (clk_core, lane 2 length decode); +0.565
+       routed; +0.153 after the route fix
      - 0 at the global route
-     - +0.100 at the global route, shift +0.100
+     - +0.102 at the global route, shift +0.101
      - 0
      - 0 router markers
      - 64,727 after synthesis
