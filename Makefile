@@ -289,6 +289,20 @@ check-stall: $(GRADE_DIR)/design.json $(STALL_PATCH)
 		{ echo "check-stall: FAIL, no throughput message in the workload run"; exit 1; }
 	echo "check-stall: PASS, the workload run failed on the stalled lanes"
 
+# Probe of the testbench at the grade's clock: its runs and mutants on a copy of the grade's RTL with the stream
+# parser's drop in the dispatch cycle mended (tests/cases/parser_dispatch_drop.patch), which the grade's own RTL
+# does not carry (run r21).
+PARSER_PATCH := tests/cases/parser_dispatch_drop.patch
+.PHONY: probe-parser-fix
+probe-parser-fix: $(GRADE_DIR)/design.json $(PARSER_PATCH)
+	rm -rf $(GRADE_DIR)/parser_fix
+	mkdir -p $(GRADE_DIR)/parser_fix
+	cp -r $(GRADE_DIR)/src/rtl $(GRADE_DIR)/src/tb $(GRADE_DIR)/parser_fix/
+	patch -s -d $(GRADE_DIR)/parser_fix -p1 < $(PARSER_PATCH)
+	sed -e 's|$(GRADE_DIR)/src/|$(GRADE_DIR)/parser_fix/|' $(GRADE_DIR)/design.json > $(GRADE_DIR)/parser_fix/design.json
+	signoff run signoff/hamlet_fbdec_130.toml --only bench,mutants -D design=$(GRADE_DIR)/parser_fix/design.json \
+		-j $(SIGNOFF_CORES) --out build/signoff/probe-parser-fix
+
 .PHONY: grade-source grade-synth grade-place grade-cts grade-global-route grade-route grade grade-views grade-handoff-sdc grade-path-groups
 grade-source: $(GRADE_DIR)/design.json
 grade-synth grade-place grade-cts grade-global-route grade-route grade grade-views grade-handoff-sdc grade-path-groups: grade-source

@@ -140,8 +140,9 @@ Mutants
 The mutants check needs every run to pass without a mutant, so on the
 grade's RTL it cannot run while reset_host fails, and the grade's row in
 signoff/pending says so. As a probe of the bench at 7.692 ns we ran it on a
-copy of the grade's RTL with the parser change above (``--only bench,mutants
--D design=...``), which is not the grade's RTL:
+copy of the grade's RTL with the parser change above
+(tests/cases/parser_dispatch_drop.patch, ``make probe-parser-fix``), which
+is not the grade's RTL:
 
 ::
 

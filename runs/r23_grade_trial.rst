@@ -4,14 +4,15 @@ r23: 130 MHz grade, trial to the global route
 
 The grade ``hamlet_fbdec_130`` is the frozen RTL with the saturating-delta
 patch, synthesized and laid out afresh with ``clk_core`` at 7.692 ns. This
-trial, in its final form with the flow of commit 44f8165, took it from synthesis through the released floorplan, pads, macro
-bands, power grid, scan, placement and clock tree to the global route with
-its repairs, all at 8 layout threads, and then on to the detailed route and
-the route fix stage. Every slack below is at the slow
-corner with the 5% derates and the grade's 0.231 ns setup uncertainty,
-except hold, which is at the fast corner. The report of each stage comes
-from ``scripts/path_groups.tcl``, which gives the worst path of each group;
-wires are placement estimates at the tree and global routes after it.
+trial, in its final form with the flow of commit 44f8165, took it from
+synthesis through the released floorplan, pads, macro bands, power grid,
+scan, placement and clock tree to the global route with its repairs, all at
+8 layout threads, and then on to the detailed route and the route fix stage.
+Every slack below is at the slow corner with the 5% derates and the grade's
+0.231 ns setup uncertainty, except hold, which is at the fast corner. The
+report of each stage comes from ``scripts/path_groups.tcl``, which gives the
+worst path of each group; wires are placement estimates at the tree, global
+routes at the global route and extracted routes after it.
 
 Synthesis and placement
 =======================
