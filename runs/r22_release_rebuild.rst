@@ -35,8 +35,10 @@ Results
      - rebuild in the working tree
      - clean clone of e170699
      - clean clone of 84153b0
+     - clean clone of 50bda57
    * - frozen ``final.def``
      - 67f54518628b14b7…
+     - equal
      - equal
      - equal
      - equal
@@ -45,13 +47,16 @@ Results
      - equal
      - equal
      - equal
+     - equal
    * - ECO ``final.def``
      - ba7b082235ebabdc…
      - equal
      - equal
      - equal
+     - equal
    * - ECO ``final.gds`` (dates zeroed)
      - 682532ec2c71eb8b…
+     - equal
      - equal
      - equal
      - equal
@@ -61,10 +66,11 @@ and 8 synthesis threads, beside the grade's trial, and took 48 minutes. Its
 synthesized netlist, and the DEF written after placement, the clock tree and
 the detailed route, each equal those of r20 byte for byte, so the shift
 constraints without the overridden 8.695 ns ``rst_n`` bound time the same
-paths. The second and third ran ``make gds eco check-release`` in fresh
-clones of commits e170699 and 84153b0 with empty build folders, in 44 and 42
-minutes. Between the two the grade's hold padding changed in the route fix
-stage, which the released levels do not run. Both gave::
+paths. The others ran ``make gds eco check-release`` in fresh clones of
+commits e170699, 84153b0 and 50bda57 with empty build folders, in 44, 42
+and 39 minutes. Between them the grade's hold padding and hold repair
+options changed in the clock tree, global route and route fix stages, where
+the released levels pass no options and protect nothing. Each gave::
 
     PASS frozen_def
     PASS frozen_gds

@@ -244,7 +244,7 @@ otherwise. Area is the standard cell area without macros and pads.
      - n/a
 
    * - r22 release 1.0 rebuilt with one core period variable
-     - e170699 and 84153b0, clean clones
+     - e170699, 84153b0 and 50bda57, clean clones
      - GDS, frozen and ECO, equal to r20 by checksum
      - as r20 (same DEF)
      - as r20
