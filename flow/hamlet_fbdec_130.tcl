@@ -21,3 +21,10 @@ set hold_protect_slack 1.5
 # Hold repair otherwise also pads ends that meet its margin: the route fix
 # added 412 cells in func without this option and 6 with it (r23).
 set hold_repair_options {-hold_missed_only}
+
+# ROUTING
+
+# Without wires in the shift scenes, the route fix padded 720 scan links that
+# met hold, five of them on lane 1's code loop, which fell from +0.92 to
+# +0.15 ns (r23, r24).
+set shift_scene_wires 1

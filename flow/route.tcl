@@ -85,6 +85,9 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 read_sdc -mode shift $shift_sdc_file
 define_scene slow_shift -mode shift -liberty $slow_libs
 define_scene fast_shift -mode shift -liberty $fast_libs
+if {$shift_scene_wires} {
+  estimate_parasitics -global_routing
+}
 if {$hold_branch_gap ne ""} {
   hold_on_branches fast_shift $hold_margin $hold_branch_gap $hold_branch_end_slack -global_routing
 }

@@ -78,6 +78,9 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 read_sdc -mode shift $shift_sdc_file
 define_scene slow_shift -mode shift -liberty $slow_libs
 define_scene fast_shift -mode shift -liberty $fast_libs
+if {$shift_scene_wires} {
+  extract_parasitics -for_timing
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 if {$hold_branch_gap ne ""} {
   unset_dont_touch $protected_nets

@@ -205,6 +205,15 @@ set hold_branch_rounds 6           ;# delay cells per end at most
 set hold_protect_slack 1.0         ;# nets of paths with less setup slack get no hold padding
 set hold_repair_options {}
 
+# ROUTING
+
+# The released levels define the shift scenes after the wires of the global
+# or the detailed route are estimated, so their hold repair in shift saw no
+# wires and padded ends that met hold (run r24). They keep that order, so
+# that their databases rebuild exactly. At 1 the stages estimate the wires
+# again once the shift scenes exist.
+set shift_scene_wires 0
+
 # LEVEL
 
 # A grade of the chip adds its own settings after these.
