@@ -580,16 +580,38 @@ if {$clock_schedule} {
       $lane [$best getName] [arrival $tile_pin] $lane_mean]
 
     # late leaves of the tile RAM's capture flops
+    # The flops lie along the RAM's data pins, so they are grouped by x. Each
+    # group hangs on whichever of its leaves has its driver nearest the
+    # group: with the leaf of its lowest flop, one leaf drove a capture
+    # buffer 460 um away and broke the clock slew limit at the typical corner
+    # (run r24).
     set flops [lmap cell [get_cells [string map [list @ $lane] $tile_capture_pattern]] { $block findInst [get_full_name $cell] }]
-    set ordered [lsort -integer -index 1 [lmap flop $flops { list $flop [lindex [$flop getLocation] 1] }]]
+    set ordered [lsort -integer -index 1 [lmap flop $flops { list $flop [lindex [$flop getLocation] 0] }]]
     set leaves 0
     set delays 0
     for {set first 0} {$first < [llength $ordered]} {incr first $capture_group_size} {
       set group [lmap entry [lrange $ordered $first [expr {$first + $capture_group_size - 1}]] { lindex $entry 0 }]
-      set leaf [[[lindex $group 0] findITerm CLK] getNet]
-      set pins {}
       set sum_x 0
       set sum_y 0
+      foreach flop $group {
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
+      set leaf ""
+      set leaf_distance ""
+      foreach flop $group {
+        set net [[$flop findITerm CLK] getNet]
+        lassign [[net_driver $net] getAvgXY] ok x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$leaf_distance eq "" || $distance < $leaf_distance} {
+          set leaf $net
+          set leaf_distance $distance
+        }
+      }
+      set pins {}
       foreach flop $group {
         set clock_pin [$flop findITerm CLK]
         if {[$clock_pin getNet] ne $leaf} {
@@ -597,11 +619,8 @@ if {$clock_schedule} {
           $clock_pin connect $leaf
         }
         lappend pins [$flop getName]/CLK
-        lassign [$flop getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
       }
-      set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+      set location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
       incr delays [late_feed $pins $location [expr {$lane_mean + $tile_capture_lag}] tile_capture_${lane}_$leaves]
       incr leaves
     }
