@@ -47,6 +47,11 @@ if {$routed} {
   estimate_parasitics -global_routing
   set wires "global routes"
 } else {
+  # The same wire model as the placement stage's own report.
+  if {!$::clock_tree_built} {
+    set_wire_rc -signal -layer Metal3
+    set_wire_rc -clock -layer Metal4
+  }
   estimate_parasitics -placement
   set wires "placement estimates"
 }
