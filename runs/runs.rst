@@ -266,6 +266,18 @@ otherwise. Area is the standard cell area without macros and pads.
      - 64,727 after synthesis
      - not measured
 
+   * - r24 130 MHz grade, shift scenes with wires, first whole sign-off
+     - d635666
+     - GDS and views; sign-off FAIL (clock slew, one pin at typical) beside
+       the listed pad load and reset_host items
+     - +0.561 sign-off (lane 1 table RAM read); code loop +0.854
+     - 0
+     - +0.051 (fast), shift +0.080
+     - 0
+     - 0
+     - 64,707 after synthesis, 76,684 placed
+     - 1.40
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
@@ -273,4 +285,4 @@ r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst, r12_eco_signoff
 r13_sdram_dq_pad_load.rst, r14_equivalence_rtl.rst, r15_display_output_stage.rst, r16_eco_repair.rst,
 r17_release_frozen.rst, r18_release_eco.rst, r19_release_signoff.rst,
 r20_release_commit.rst, r21_bench_both_periods.rst, r22_release_rebuild.rst,
-r23_grade_trial.rst.
+r23_grade_trial.rst, r24_grade_signoff.rst.
