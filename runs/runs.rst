@@ -278,6 +278,18 @@ otherwise. Area is the standard cell area without macros and pads.
      - 64,707 after synthesis, 76,684 placed
      - 1.40
 
+   * - r25 130 MHz grade, capture leaves along the RAM, whole sign-off
+     - 4e759be (flow of 64432ba)
+     - GDS and views; sign-off OPEN on the listed pad load and reset_host
+       items, every other check passed
+     - +0.526 sign-off (parser); code loop +0.591, tile RAM read +0.599
+     - 0
+     - +0.082 (fast), shift +0.083
+     - 0
+     - 0
+     - 64,707 after synthesis, 76,833 placed
+     - 1.40
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
@@ -285,4 +297,5 @@ r09_clean_signoff.rst, r10_route_fix.rst, r11_clean_signoff.rst, r12_eco_signoff
 r13_sdram_dq_pad_load.rst, r14_equivalence_rtl.rst, r15_display_output_stage.rst, r16_eco_repair.rst,
 r17_release_frozen.rst, r18_release_eco.rst, r19_release_signoff.rst,
 r20_release_commit.rst, r21_bench_both_periods.rst, r22_release_rebuild.rst,
-r23_grade_trial.rst, r24_grade_signoff.rst.
+r23_grade_trial.rst, r24_grade_signoff.rst,
+r25_grade_capture_leaves.rst.

@@ -25,6 +25,32 @@ hamlet_fbdec,setup_slack_ns,0.171714
 hamlet_fbdec,synth_cells,64710
 hamlet_fbdec,timed_endpoints,80719
 hamlet_fbdec,wire_length_um,5.18235e+06
+hamlet_fbdec_130,bench_bits_per_pixel,8.86
+hamlet_fbdec_130,bench_cycles,12305
+hamlet_fbdec_130,bench_delta_mpixel_s,39.02
+hamlet_fbdec_130,bench_frames_checked,4
+hamlet_fbdec_130,bench_held_tiles,1
+hamlet_fbdec_130,bench_lanes,3
+hamlet_fbdec_130,bench_longest_tile_write_us,55.16
+hamlet_fbdec_130,bench_mpixel_s,32.46
+hamlet_fbdec_130,bench_mpixel_s_per_lane,10.819
+hamlet_fbdec_130,bench_refresh_count,22
+hamlet_fbdec_130,bench_refresh_longest_gap,1059
+hamlet_fbdec_130,cell_area_um2,1.40054e+06
+hamlet_fbdec_130,core_area_um2,4.41454e+06
+hamlet_fbdec_130,decode_mpixel_s_per_lane,10.82
+hamlet_fbdec_130,die_area_um2,7.9524e+06
+hamlet_fbdec_130,excepted_endpoints,80916
+hamlet_fbdec_130,exceptions,18
+hamlet_fbdec_130,hold_slack_ns,0.082216
+hamlet_fbdec_130,max_delays_ns,110.747
+hamlet_fbdec_130,multicycles,0
+hamlet_fbdec_130,period_ns,7.692
+hamlet_fbdec_130,power_mw,111.336
+hamlet_fbdec_130,setup_slack_ns,0.172929
+hamlet_fbdec_130,synth_cells,64707
+hamlet_fbdec_130,timed_endpoints,80719
+hamlet_fbdec_130,wire_length_um,5.04748e+06
 hamlet_fbdec_eco,bench_bits_per_pixel,8.86
 hamlet_fbdec_eco,bench_cycles,12317
 hamlet_fbdec_eco,bench_delta_mpixel_s,40.51
