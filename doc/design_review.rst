@@ -443,9 +443,10 @@ their states name the runs still to cover them.
        capture flops checked.
      - shift hold at the fast corner in the grade's trial (run r23), and
        sign-off shift hold once the grade is routed
-     - closed for the trial: links into the late capture leaves hold by
-       +0.105 ns in shift at the fast corner at the global route, +0.106 ns
-       after the route fix (r23); sign-off shift hold not run yet
+     - closed: sign-off on the routed grade holds every shift path by
+       +0.083 ns at the fast corner, and the tile RAM read keeps +0.599 ns
+       at slow (r25); the links into the late capture leaves hold by
+       +0.111 ns in the layout's timer
 
 The reviewer found these sound: the lane rate at the release's cycle count
 (10.81 Mpixel/s a lane at 130 MHz), the SDRAM load near 80%, the host bus

@@ -1022,16 +1022,20 @@ Budgets at the slow corner with the 5% late derate:
 The clock tree therefore schedules the lanes' RAMs. Each tile RAM clock is
 fed at least 0.25 ns ahead of its lane's registers where the tree has a net
 near it, its 64 read capture flops are put on late leaves at least 0.30 ns
-behind them, and the stage after the capture flops gives up that time. Each
+behind them, in groups of eight along the RAM's data pins, each fed from
+the leaf of its flops that lies nearest, and the stage after the capture
+flops gives up that time. Each
 table RAM clock is at least 0.40 ns behind its lane, so the code loop into
 its address gains what the read side spares. Hold delay for an end with
 under 2.5 ns of setup slack goes on the short branch of its hold path, and
 hold repair keeps off nets and drivers with under 1.5 ns of setup slack and
 pads only ends that miss its margin, so that it does not pad the segment
-that the code loop shares. A late capture
-leaf is not a clock gate, so the scan stitching does not keep it apart, and
-the scan links into it are checked for hold in shift. The settings are in
-``flow/hamlet_fbdec_130.tcl``; run r23 records the trial.
+that the code loop shares. The routing stages time the shift scenes with
+their wires, so that hold repair in shift pads only links that need it. A
+late capture leaf is not a clock gate, so the scan stitching does not keep
+it apart, and the scan links into it are checked for hold in shift. The
+settings are in ``flow/hamlet_fbdec_130.tcl``. Run r23 records the trial,
+and runs r24 and r25 the grade's layout to GDS and its sign-off.
 
 An RTL change of the grade comes only from a timing report of the grade
 that placement, clock scheduling and sizing cannot close. It keeps every
