@@ -251,9 +251,11 @@ check-eco: $(ECO_LAYOUT)/final.odb
 	python3 scripts/check_eco.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
 
 # 130 MHZ GRADE
-# hamlet_fbdec_130 is the frozen RTL with the ECO's patch, synthesized and laid out afresh with clk_core at
-# 7.692 ns. Its copy of the sources and its build stand in build/grade, and the stage rules above run there on a
-# make call of their own, with the grade's core period and flow settings.
+# hamlet_fbdec_130 is the frozen RTL with the ECO's patch and the grade's own patch, synthesized and laid out
+# afresh with clk_core at 7.692 ns. Its copy of the sources and its build stand in build/grade, and the stage
+# rules above run there on a make call of their own, with the grade's core period and flow settings.
+# The grade's patch mends the stream parser's host reset in the dispatch cycle (run r26).
+GRADE_PATCH := grade/host_reset_dispatch.patch
 GRADE_DIR := build/grade
 GRADE_PERIOD := 7.692
 GRADE_RTL_FILES = $(addprefix $(GRADE_DIR)/src/,$(RTL_FILES))
@@ -261,7 +263,7 @@ GRADE_MAKE = $(MAKE) CORE_PERIOD=$(GRADE_PERIOD) LEVEL_SETTINGS=flow/hamlet_fbde
 	LAYOUT_DIR=$(GRADE_DIR)/layout SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES='$(GRADE_RTL_FILES)' \
 	EQ_DIR=$(GRADE_DIR)/equivalence EQ_LAYOUT_DIR=$(GRADE_DIR)/equivalence_layout
 
-$(GRADE_DIR)/src.sig: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) doc/interface.rst design.json FORCE
+$(GRADE_DIR)/src.sig: $(ECO_PATCH) $(GRADE_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) doc/interface.rst design.json FORCE
 	@$(SIGN)
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.sig
 	rm -rf $(GRADE_DIR)/src
@@ -269,6 +271,7 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.sig
 	cp -r rtl tb $(GRADE_DIR)/src/
 	cp doc/interface.rst $(GRADE_DIR)/src/doc/
 	patch -s -d $(GRADE_DIR)/src -p1 < $(ECO_PATCH)
+	patch -s -d $(GRADE_DIR)/src -p1 < $(GRADE_PATCH)
 	sed -e 's|"rtl/|"$(GRADE_DIR)/src/rtl/|' -e 's|"tb/|"$(GRADE_DIR)/src/tb/|' \
 		-e 's|\(_ns": \)8\.695|\1$(GRADE_PERIOD)|' design.json > $@
 
@@ -288,20 +291,6 @@ check-stall: $(GRADE_DIR)/design.json $(STALL_PATCH)
 	grep -h "throughput" build/signoff/stall-130/bench/*workload*.log || \
 		{ echo "check-stall: FAIL, no throughput message in the workload run"; exit 1; }
 	echo "check-stall: PASS, the workload run failed on the stalled lanes"
-
-# Probe of the testbench at the grade's clock: its runs and mutants on a copy of the grade's RTL with the stream
-# parser's drop in the dispatch cycle mended (tests/cases/parser_dispatch_drop.patch), which the grade's own RTL
-# does not carry (run r21).
-PARSER_PATCH := tests/cases/parser_dispatch_drop.patch
-.PHONY: probe-parser-fix
-probe-parser-fix: $(GRADE_DIR)/design.json $(PARSER_PATCH)
-	rm -rf $(GRADE_DIR)/parser_fix
-	mkdir -p $(GRADE_DIR)/parser_fix
-	cp -r $(GRADE_DIR)/src/rtl $(GRADE_DIR)/src/tb $(GRADE_DIR)/parser_fix/
-	patch -s -d $(GRADE_DIR)/parser_fix -p1 < $(PARSER_PATCH)
-	sed -e 's|$(GRADE_DIR)/src/|$(GRADE_DIR)/parser_fix/|' $(GRADE_DIR)/design.json > $(GRADE_DIR)/parser_fix/design.json
-	signoff run signoff/hamlet_fbdec_130.toml --only bench,mutants -D design=$(GRADE_DIR)/parser_fix/design.json \
-		-j $(SIGNOFF_CORES) --out build/signoff/probe-parser-fix
 
 .PHONY: grade-source grade-synth grade-place grade-cts grade-global-route grade-route grade grade-views grade-handoff-sdc grade-path-groups
 grade-source: $(GRADE_DIR)/design.json
