@@ -121,6 +121,9 @@ sim:
 	$(POPPY) sim -f $(SIM_LIST) --top $(SIM_TOP) --seed $(SIM_SEED) > $(SIM_DIR)/sim.log
 
 
+# Directed unit test: the folder that holds its file list, the top module, then plusargs.
+SIM_UNIT = $(POPPY) sim --threads 2 --build-threads 2 --cache $(1)/cache -f $(1)/files.f --top $(2) $(3)
+
 # LAYOUT
 # Stage scripts in flow/ hold OpenROAD commands only; this is the program that runs them.
 PNR_RUN = $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
