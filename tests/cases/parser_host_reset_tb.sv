@@ -73,6 +73,7 @@ module tb_parser_host_reset;
     int          length;
     logic [7:0]  bytes[$];
     int          taken;              // bytes the parser has taken from the source
+    bit          held_at_cut;        // last taken byte still in the input register when the link fell
     bit          lost;               // in flight at a core reset
     int          descriptors;
     int          descriptor_length;
@@ -86,13 +87,25 @@ module tb_parser_host_reset;
       return x < TILE_COLUMNS && y < TILE_ROWS;
     endfunction
 
-    // Accepted means the whole header crossed the byte handshake.
-    function bit accepted();
-      return is_tile && taken >= HEADER_BYTES && position_valid();
+    // A byte lost in the input register counts as never sent.
+    function int decoded();
+      return taken - held_at_cut;
     endfunction
 
-    function int payload_taken();
-      return (taken > HEADER_BYTES) ? taken - HEADER_BYTES : 0;
+    function bit header_decoded();
+      return is_tile && decoded() >= HEADER_BYTES;
+    endfunction
+
+    function bit accepted();
+      return header_decoded() && position_valid();
+    endfunction
+
+    function bit partly_decoded();
+      return decoded() > 0 && decoded() < bytes.size();
+    endfunction
+
+    function int payload_decoded();
+      return (decoded() > HEADER_BYTES) ? decoded() - HEADER_BYTES : 0;
     endfunction
 
     // Bytes past the cut must arrive as zero.
@@ -101,7 +114,7 @@ module tb_parser_host_reset;
       if (words.size() != (length + 7) / 8)
         return $sformatf("%0d words instead of %0d", words.size(), (length + 7) / 8);
       for (int index = 0; index < length; index++) begin
-        expected = (index < payload_taken()) ? bytes[HEADER_BYTES + index] : 8'h00;
+        expected = (index < payload_decoded()) ? bytes[HEADER_BYTES + index] : 8'h00;
         if (words[index / 8][8 * (index % 8) +: 8] !== expected)
           return $sformatf("byte %0d is %h instead of %h", index, words[index / 8][8 * (index % 8) +: 8], expected);
       end
@@ -140,6 +153,14 @@ module tb_parser_host_reset;
   bit    packet_cut;
   bit    core_dropped_after_cut;
   bit    bad_packet_seen;
+
+  // INPUT REGISTER MODEL
+  // Taken from the byte handshake alone. A byte taken at one edge stays in the register until an edge with
+  // byte_ready high, because ready is high only when the register is empty or its byte is used in that cycle.
+  packet held_packet;                // owner of the byte in the input register, null when empty
+  int    held_index;
+  packet cut_packet;                 // owner of the byte lost in the register at the last cut
+  int    cut_index;
 
   function automatic void note_payload(packet tile);
     if (tile.descriptors > 0 && !tile.payload_matches())
@@ -267,11 +288,15 @@ module tb_parser_host_reset;
     end
 
     if (rst_core_n) begin
+      if (byte_ready === 1'b1)
+        held_packet = null;
       if (byte_valid && byte_ready) begin
         if (byte_data !== source[0].bytes[source[0].taken]) begin
           $display("%s: source out of step at cycle %0d", case_name, cycle);
           failures++;
         end
+        held_packet = source[0];
+        held_index = source[0].taken;
         source[0].taken++;
         if (source[0].taken == source[0].bytes.size())
           void'(source.pop_front());
@@ -328,14 +353,24 @@ module tb_parser_host_reset;
     #1;
   endtask
 
+  // A byte still in the input register when the link falls counts as never sent, even where the parser would
+  // have used it at the next edge.
   task automatic link_down();
     host_link_up = 1'b0;
     source.delete();
+    cut_packet = held_packet;
+    cut_index = held_index;
+    if (held_packet != null) begin
+      held_packet.held_at_cut = 1'b1;
+      $display("%s: packet byte %0d of %s in the input register at the cut", case_name, held_index,
+               held_packet.name);
+    end
+    held_packet = null;
     link_cut = 1'b1;
     core_dropped_after_cut = 1'b0;
     packet_cut = 1'b0;
     foreach (packets[index])
-      if (packets[index].taken > 0 && packets[index].taken < packets[index].bytes.size())
+      if (packets[index].partly_decoded())
         packet_cut = 1'b1;
     stopped_window = 1'b1;
     stopped_since = cycle;
@@ -356,6 +391,7 @@ module tb_parser_host_reset;
       lane_tiles[lane].delete();
     done_queue.delete();
     source.delete();
+    held_packet = null;
     tile_done_valid = 1'b0;
     stopped_window = 1'b1;
     stopped_since = cycle;
@@ -431,7 +467,7 @@ module tb_parser_host_reset;
     end
     note_payload(tile);
     check($sformatf("%s gets one descriptor and exactly its %0d payload bytes", tile.name, tile.length),
-          tile.taken == tile.bytes.size() && tile.descriptors == 1 && tile.descriptor_length == tile.length
+          tile.decoded() == tile.bytes.size() && tile.descriptors == 1 && tile.descriptor_length == tile.length
           && tile.descriptor_delta == tile.delta && tile.payload_matches() && tile.done);
   endtask
 
@@ -446,19 +482,45 @@ module tb_parser_host_reset;
   endtask
 
   task automatic check_cut_tile(packet tile);
+    if (!tile.accepted()) begin
+      check($sformatf("%s, cut after %0d decoded header bytes, has no descriptor", tile.name, tile.decoded()),
+            tile.descriptors == 0);
+      return;
+    end
     check($sformatf("%s has one descriptor with length %0d", tile.name, tile.length),
           tile.descriptors == 1 && tile.descriptor_length == tile.length && tile.descriptor_delta == tile.delta);
     note_payload(tile);
     check($sformatf("%s has %0d payload words, zero from byte %0d", tile.name, (tile.length + 7) / 8,
-                    tile.payload_taken()),
+                    tile.payload_decoded()),
           tile.payload_matches());
+  endtask
+
+  // A header byte in the register keeps the descriptor back, and a payload byte there must reach the lane as zero.
+  task automatic check_held_byte();
+    int payload_index;
+    if (cut_packet == null) begin
+      check("a byte is in the input register at the cut", 1'b0);
+      return;
+    end
+    if (cut_index < HEADER_BYTES || !cut_packet.is_tile) begin
+      check($sformatf("byte %0d of %s, in the input register at the cut, gives no descriptor", cut_index,
+                      cut_packet.name),
+            cut_packet.descriptors == 0);
+      return;
+    end
+    payload_index = cut_index - HEADER_BYTES;
+    check($sformatf("payload byte %0d of %s, in the input register at the cut, never reaches a lane", payload_index,
+                    cut_packet.name),
+          cut_packet.accepted() ? (cut_packet.words.size() > payload_index / 8
+                                   && cut_packet.words[payload_index / 8][8 * (payload_index % 8) +: 8] === 8'h00)
+                                : cut_packet.descriptors == 0);
   endtask
 
   task automatic check_core_dropped();
     if (packet_cut)
       check("core_dropped pulsed after the cut", core_dropped_after_cut);
     else
-      $display("%s: no packet was cut, core_dropped %s", case_name, core_dropped_after_cut ? "seen" : "not seen");
+      check("core_dropped stays low when no part of a packet was decoded", !core_dropped_after_cut);
   endtask
 
   // CASE FRAME
@@ -472,6 +534,8 @@ module tb_parser_host_reset;
     stream_start = 1'b0;
     packets.delete();
     source.delete();
+    held_packet = null;
+    cut_packet = null;
     done_queue.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_tiles[lane].delete();
@@ -542,7 +606,10 @@ module tb_parser_host_reset;
     resent = offer_tile("resent tile", 4, 7, 37);
     start_stream();
     expect_whole(resent);
+    check("tile whose header was decoded gets exactly one descriptor when the link falls in its dispatch cycle",
+          cut.accepted() && cut.descriptors == 1);
     check_cut_tile(cut);
+    check_held_byte();
     check_core_dropped();
     finish_case();
   endtask
@@ -562,6 +629,7 @@ module tb_parser_host_reset;
     start_stream();
     expect_whole(resent);
     check_cut_tile(cut);
+    check_held_byte();
     check_core_dropped();
     finish_case();
   endtask
@@ -590,6 +658,7 @@ module tb_parser_host_reset;
     expect_whole(other);
     expect_whole(resent);
     check_cut_tile(cut);
+    check_held_byte();
     check_core_dropped();
     finish_case();
   endtask
@@ -611,6 +680,7 @@ module tb_parser_host_reset;
       start_stream();
       expect_whole(resent);
       check_cut_tile(cut);
+      check_held_byte();
       check_core_dropped();
     end
     finish_case();
@@ -633,13 +703,14 @@ module tb_parser_host_reset;
       start_stream();
       expect_whole(resent);
       check($sformatf("%s has no descriptor", cut.name), cut.descriptors == 0 && unexpected_descriptors == 0);
+      check_held_byte();
       check_core_dropped();
     end
     finish_case();
   endtask
 
-  // A zero-length tile is whole once its header is in. The tile behind it is cut instead, if the parser took any
-  // of its bytes.
+  // A zero-length tile is whole once its header is decoded. The type byte of the tile behind it waits in the input
+  // register during the dispatch and is lost there, so the first cut leaves no packet partly decoded.
   task automatic case_zero_length();
     packet cut;
     packet behind;
@@ -656,7 +727,10 @@ module tb_parser_host_reset;
     resent = offer_tile("resent tile 1", 14, 9, 24);
     start_stream();
     expect_whole(resent);
+    check("tile whose header was decoded gets exactly one descriptor when the link falls in its dispatch cycle",
+          cut.accepted() && cut.descriptors == 1);
     check_cut_tile(cut);
+    check_held_byte();
     check_core_dropped();
 
     cut = offer_tile("empty tile cut after its header", 14, 9, 0);
@@ -669,6 +743,7 @@ module tb_parser_host_reset;
     start_stream();
     expect_whole(resent);
     check_cut_tile(cut);
+    check_held_byte();
     check_core_dropped();
     finish_case();
   endtask
@@ -691,8 +766,12 @@ module tb_parser_host_reset;
     resent = offer_tile("resent tile 1", 8, 2, 31);
     start_stream();
     expect_whole(resent);
-    check("tile at column 40 sets bad_packet", bad_packet_seen);
+    if (cut.header_decoded())
+      check("tile at column 40 sets bad_packet", bad_packet_seen);
+    else
+      check("tile at column 40, cut in its header, sets no bad_packet", !bad_packet_seen);
     check("tile at column 40 has no descriptor", unexpected_descriptors == unexpected_before);
+    check_held_byte();
     check_core_dropped();
 
     unexpected_before = unexpected_descriptors;
@@ -705,8 +784,12 @@ module tb_parser_host_reset;
     resent = offer_tile("resent tile 2", 3, 18, 33);
     start_stream();
     expect_whole(resent);
-    check("tile at row 19 sets bad_packet", bad_packet_seen);
+    if (cut.header_decoded())
+      check("tile at row 19 sets bad_packet", bad_packet_seen);
+    else
+      check("tile at row 19, cut in its header, sets no bad_packet", !bad_packet_seen);
     check("tile at row 19 has no descriptor", unexpected_descriptors == unexpected_before);
+    check_held_byte();
     check_core_dropped();
     finish_case(1'b1);
   endtask
@@ -738,6 +821,7 @@ module tb_parser_host_reset;
     wait_done(cut, DISPATCH_BOUND + cut.length);
     expect_whole(resent);
     check_cut_tile(cut);
+    check_held_byte();
     check_core_dropped();
     finish_case();
   endtask
@@ -754,6 +838,7 @@ module tb_parser_host_reset;
     hold_done = 1'b1;
     first = offer_tile("first tile", 7, 7, 16);
     wait_words(first, 2, reached);
+    check("first tile in its lane", reached);
     cut = offer_tile("cut tile", 8, 7, 64);
     wait_taken(cut, HEADER_BYTES + 10, reached);
     check("10 payload bytes taken", reached);
@@ -770,6 +855,7 @@ module tb_parser_host_reset;
     check("table written into every lane", every_lane);
     check("no table write while a lane holds a tile", table_writes_while_busy == 0);
     check_cut_tile(cut);
+    check_held_byte();
     check_core_dropped();
     finish_case();
   endtask
@@ -806,11 +892,31 @@ module tb_parser_host_reset;
       zero_after_cut = cut.words.size() == words_at_reset;
       for (int index = 0; index < 8 * words_at_reset; index++)
         if (cut.words[index / 8][8 * (index % 8) +: 8]
-            !== ((index < cut.payload_taken()) ? cut.bytes[HEADER_BYTES + index] : 8'h00))
+            !== ((index < cut.payload_decoded()) ? cut.bytes[HEADER_BYTES + index] : 8'h00))
           zero_after_cut = 1'b0;
-      check($sformatf("cut tile words before the core reset zero from byte %0d, none after it", cut.payload_taken()),
+      check($sformatf("cut tile words before the core reset zero from byte %0d, none after it",
+                      cut.payload_decoded()),
             zero_after_cut);
     end
+    check_held_byte();
+    finish_case();
+  endtask
+
+  // Link falls between packets with the input register empty.
+  task automatic case_between_packets();
+    packet whole;
+    packet next;
+    start_case("between_packets");
+    whole = offer_tile("whole tile", 11, 5, 24);
+    expect_whole(whole);
+    repeat (5) step();
+    check("input register empty before the cut", held_packet == null && source.size() == 0);
+    link_down();
+    link_up_later();
+    next = offer_tile("next tile", 11, 5, 19);
+    start_stream();
+    expect_whole(next);
+    check_core_dropped();
     finish_case();
   endtask
 
@@ -830,6 +936,7 @@ module tb_parser_host_reset;
     if (selected == "oversize" || selected == "all") case_oversize();
     if (selected == "table" || selected == "all") case_table();
     if (selected == "core_reset" || selected == "all") case_core_reset();
+    if (selected == "between_packets" || selected == "all") case_between_packets();
 
     if (case_name == "") begin
       case_name = selected;
