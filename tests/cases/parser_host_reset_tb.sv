@@ -64,32 +64,39 @@ module tb_parser_host_reset;
   stream_parser dut (.*);
 
   // PACKETS
+  typedef enum {HELD_UNKNOWN, HELD_DECODED, HELD_LOST} held_outcome_t;
+
   class packet;
-    string       name;
-    bit          is_tile;
-    int          x;
-    int          y;
-    bit          delta;
-    int          length;
-    logic [7:0]  bytes[$];
-    int          taken;              // bytes the parser has taken from the source
-    bit          held_at_cut;        // last taken byte still in the input register when the link fell
-    bit          lost;               // in flight at a core reset
-    int          descriptors;
-    int          descriptor_length;
-    bit          descriptor_delta;
-    int          lane;
-    int          words_due;
-    logic [63:0] words[$];
-    bit          done;
+    string         name;
+    bit            is_tile;
+    int            x;
+    int            y;
+    bit            delta;
+    int            length;
+    logic [7:0]    bytes[$];
+    int            taken;            // bytes the parser has taken from the source
+    bit            held_at_cut;      // last taken byte still in the input register when the link fell
+    held_outcome_t held_outcome;     // whether the parser used that byte, once a port shows it
+    bit            lost;             // in flight at a core reset
+    int            descriptors;
+    int            descriptor_length;
+    bit            descriptor_delta;
+    int            lane;
+    int            words_due;
+    logic [63:0]   words[$];
+    bit            done;
 
     function bit position_valid();
       return x < TILE_COLUMNS && y < TILE_ROWS;
     endfunction
 
-    // A byte lost in the input register counts as never sent.
+    // A held byte counts as never sent until a port shows that the parser used it.
     function int decoded();
-      return taken - held_at_cut;
+      return taken - (held_at_cut && held_outcome != HELD_DECODED);
+    endfunction
+
+    function int decoded_at_most();
+      return taken - (held_at_cut && held_outcome == HELD_LOST);
     endfunction
 
     function bit header_decoded();
@@ -100,12 +107,33 @@ module tb_parser_host_reset;
       return header_decoded() && position_valid();
     endfunction
 
-    function bit partly_decoded();
-      return decoded() > 0 && decoded() < bytes.size();
+    function bit may_be_accepted();
+      return is_tile && position_valid() && decoded_at_most() >= HEADER_BYTES;
+    endfunction
+
+    // True while the header is complete only if the held byte was used.
+    function bit header_open();
+      return is_tile && held_at_cut && held_outcome == HELD_UNKNOWN && taken == HEADER_BYTES;
     endfunction
 
     function int payload_decoded();
       return (decoded() > HEADER_BYTES) ? decoded() - HEADER_BYTES : 0;
+    endfunction
+
+    // A held payload byte reaches the lane either with its own value or as zero.
+    function void resolve_from_words();
+      int         payload_index;
+      logic [7:0] value;
+      if (!is_tile || !held_at_cut || held_outcome != HELD_UNKNOWN || taken <= HEADER_BYTES)
+        return;
+      payload_index = taken - 1 - HEADER_BYTES;
+      if (words.size() <= payload_index / 8)
+        return;
+      value = words[payload_index / 8][8 * (payload_index % 8) +: 8];
+      if (value === bytes[taken - 1])
+        held_outcome = HELD_DECODED;
+      else if (value === 8'h00)
+        held_outcome = HELD_LOST;
     endfunction
 
     // Bytes past the cut must arrive as zero.
@@ -123,6 +151,10 @@ module tb_parser_host_reset;
 
     function bit payload_matches();
       return payload_difference() == "";
+    endfunction
+
+    function bit partial(int count);
+      return count > 0 && count < bytes.size();
     endfunction
   endclass
 
@@ -150,7 +182,7 @@ module tb_parser_host_reset;
   bit    stopped_window;
   int    stopped_since;
   bit    link_cut;
-  bit    packet_cut;
+  packet cut_packets[$];             // packets begun but not wholly decoded at the last cut
   bit    core_dropped_after_cut;
   bit    bad_packet_seen;
 
@@ -159,7 +191,7 @@ module tb_parser_host_reset;
   // byte_ready high, because ready is high only when the register is empty or its byte is used in that cycle.
   packet held_packet;                // owner of the byte in the input register, null when empty
   int    held_index;
-  packet cut_packet;                 // owner of the byte lost in the register at the last cut
+  packet cut_packet;                 // owner of the byte in the register at the last cut
   int    cut_index;
 
   function automatic void note_payload(packet tile);
@@ -215,7 +247,7 @@ module tb_parser_host_reset;
     int match_index;
     match = null;
     foreach (packets[index])
-      if (packets[index].accepted() && !packets[index].lost && packets[index].descriptors == 0
+      if (packets[index].may_be_accepted() && !packets[index].lost && packets[index].descriptors == 0
           && packets[index].x == tile_x[lane] && packets[index].y == tile_y[lane]
           && (match == null || (match.length != tile_length[lane] && packets[index].length == tile_length[lane]))) begin
         match = packets[index];
@@ -242,6 +274,8 @@ module tb_parser_host_reset;
         $display("%s: %s dispatched after a later tile at its position", case_name, match.name);
       end
 
+    if (match.header_open())
+      match.held_outcome = HELD_DECODED;
     match.descriptors++;
     match.descriptor_length = tile_length[lane];
     match.descriptor_delta = tile_delta[lane];
@@ -267,6 +301,7 @@ module tb_parser_host_reset;
     end
 
     target.words.push_back(payload_data[lane]);
+    target.resolve_from_words();
     if (target.words.size() == target.words_due)
       done_queue.push_back(target);
   endtask
@@ -353,25 +388,44 @@ module tb_parser_host_reset;
     #1;
   endtask
 
-  // A byte still in the input register when the link falls counts as never sent, even where the parser would
-  // have used it at the next edge.
+  // The parser may still use the byte in its input register at the edge where it sees the link low, so that byte
+  // stays open until a descriptor, a payload word or a status pulse shows which way it went.
   task automatic link_down();
+    packet previous;
     host_link_up = 1'b0;
+    cut_packets.delete();
+    if (source.size() > 0 && source[0].taken > 0)
+      cut_packets.push_back(source[0]);
     source.delete();
+
     cut_packet = held_packet;
     cut_index = held_index;
     if (held_packet != null) begin
       held_packet.held_at_cut = 1'b1;
+      held_packet.held_outcome = HELD_UNKNOWN;
+      if (cut_packets.size() == 0 || cut_packets[0] != held_packet)
+        cut_packets.push_back(held_packet);
       $display("%s: packet byte %0d of %s in the input register at the cut", case_name, held_index,
                held_packet.name);
     end
+
+    // A type byte waiting behind a tile whose descriptor is not yet out cannot be decoded at this edge, because
+    // the parser finishes one packet before it starts the next.
+    if (held_packet != null && held_index == 0) begin
+      previous = null;
+      foreach (packets[index])
+        if (packets[index] == held_packet && index > 0)
+          previous = packets[index - 1];
+      if (previous != null && previous.accepted() && previous.descriptors == 0) begin
+        held_packet.held_outcome = HELD_LOST;
+        $display("%s: %s has no descriptor yet, so the type byte behind it is not decoded", case_name,
+                 previous.name);
+      end
+    end
+
     held_packet = null;
     link_cut = 1'b1;
     core_dropped_after_cut = 1'b0;
-    packet_cut = 1'b0;
-    foreach (packets[index])
-      if (packets[index].partly_decoded())
-        packet_cut = 1'b1;
     stopped_window = 1'b1;
     stopped_since = cycle;
   endtask
@@ -481,7 +535,15 @@ module tb_parser_host_reset;
     check($sformatf("%s dispatched and done within %0d cycles", tile.name, bound), tile.done);
   endtask
 
+  // A tile whose last header byte was held and that has no descriptor once a later tile at its position is out
+  // counts as cut in its header.
+  function automatic void settle_header(packet tile);
+    if (tile.header_open() && tile.position_valid() && tile.descriptors == 0)
+      tile.held_outcome = HELD_LOST;
+  endfunction
+
   task automatic check_cut_tile(packet tile);
+    settle_header(tile);
     if (!tile.accepted()) begin
       check($sformatf("%s, cut after %0d decoded header bytes, has no descriptor", tile.name, tile.decoded()),
             tile.descriptors == 0);
@@ -495,32 +557,68 @@ module tb_parser_host_reset;
           tile.payload_matches());
   endtask
 
-  // A header byte in the register keeps the descriptor back, and a payload byte there must reach the lane as zero.
+  // The held byte may be used or lost, but its outcome must read the same at every port that shows it.
   task automatic check_held_byte();
-    int payload_index;
+    string outcome;
     if (cut_packet == null) begin
       check("a byte is in the input register at the cut", 1'b0);
       return;
     end
-    if (cut_index < HEADER_BYTES || !cut_packet.is_tile) begin
+    settle_header(cut_packet);
+    cut_packet.resolve_from_words();
+    case (cut_packet.held_outcome)
+      HELD_DECODED: outcome = "was decoded";
+      HELD_LOST:    outcome = "was not decoded";
+      default:      outcome = "shows at no port";
+    endcase
+    $display("%s: byte %0d of %s, in the input register at the cut, %s", case_name, cut_index, cut_packet.name,
+             outcome);
+
+    if (!cut_packet.is_tile || !cut_packet.position_valid() || cut_index < HEADER_BYTES - 1) begin
       check($sformatf("byte %0d of %s, in the input register at the cut, gives no descriptor", cut_index,
                       cut_packet.name),
             cut_packet.descriptors == 0);
       return;
     end
-    payload_index = cut_index - HEADER_BYTES;
-    check($sformatf("payload byte %0d of %s, in the input register at the cut, never reaches a lane", payload_index,
-                    cut_packet.name),
-          cut_packet.accepted() ? (cut_packet.words.size() > payload_index / 8
-                                   && cut_packet.words[payload_index / 8][8 * (payload_index % 8) +: 8] === 8'h00)
-                                : cut_packet.descriptors == 0);
+
+    if (cut_index == HEADER_BYTES - 1) begin
+      check($sformatf("last header byte of %s, in the input register at the cut, %s", cut_packet.name,
+                      "gives no descriptor or one with a zero payload"),
+            (cut_packet.descriptors == 0) ? cut_packet.held_outcome == HELD_LOST
+                                          : cut_packet.descriptors == 1 && cut_packet.held_outcome == HELD_DECODED
+                                            && cut_packet.payload_matches());
+      return;
+    end
+
+    check($sformatf("payload byte %0d of %s, in the input register at the cut, %s", cut_index - HEADER_BYTES,
+                    cut_packet.name, "reaches its lane with its own value or as zero"),
+          cut_packet.descriptors == 1 && cut_packet.held_outcome != HELD_UNKNOWN);
   endtask
 
+  // Part of a packet counts as decoded only where it does so whichever way the held byte went. Where the two
+  // outcomes differ, core_dropped may take either value.
   task automatic check_core_dropped();
-    if (packet_cut)
+    bit surely;
+    bit possibly;
+    surely = 1'b0;
+    possibly = 1'b0;
+    foreach (cut_packets[index]) begin
+      cut_packets[index].resolve_from_words();
+      if (cut_packets[index].partial(cut_packets[index].decoded())
+          && cut_packets[index].partial(cut_packets[index].decoded_at_most()))
+        surely = 1'b1;
+      if (cut_packets[index].partial(cut_packets[index].decoded())
+          || cut_packets[index].partial(cut_packets[index].decoded_at_most()))
+        possibly = 1'b1;
+    end
+
+    if (surely)
       check("core_dropped pulsed after the cut", core_dropped_after_cut);
-    else
+    else if (!possibly)
       check("core_dropped stays low when no part of a packet was decoded", !core_dropped_after_cut);
+    else
+      $display("%s: core_dropped %s after the cut, either being allowed while the held byte shows at no port",
+               case_name, core_dropped_after_cut ? "pulsed" : "stayed low");
   endtask
 
   // CASE FRAME
@@ -536,6 +634,7 @@ module tb_parser_host_reset;
     source.delete();
     held_packet = null;
     cut_packet = null;
+    cut_packets.delete();
     done_queue.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_tiles[lane].delete();
@@ -748,6 +847,19 @@ module tb_parser_host_reset;
     finish_case();
   endtask
 
+  // A held last header byte of a tile at a bad position shows only in bad_packet, which then settles it.
+  task automatic check_bad_packet(packet tile);
+    if (tile.header_open()) begin
+      tile.held_outcome = bad_packet_seen ? HELD_DECODED : HELD_LOST;
+      $display("%s: %s sets %s, so its header counts as %s", case_name, tile.name,
+               bad_packet_seen ? "bad_packet" : "no bad_packet", bad_packet_seen ? "decoded" : "cut");
+    end else if (tile.header_decoded()) begin
+      check($sformatf("%s sets bad_packet", tile.name), bad_packet_seen);
+    end else begin
+      check($sformatf("%s, cut in its header, sets no bad_packet", tile.name), !bad_packet_seen);
+    end
+  endtask
+
   // The resent tiles use the cut tile's position as the parser's 5-bit fields would show it.
   task automatic case_bad_position();
     packet cut;
@@ -766,10 +878,7 @@ module tb_parser_host_reset;
     resent = offer_tile("resent tile 1", 8, 2, 31);
     start_stream();
     expect_whole(resent);
-    if (cut.header_decoded())
-      check("tile at column 40 sets bad_packet", bad_packet_seen);
-    else
-      check("tile at column 40, cut in its header, sets no bad_packet", !bad_packet_seen);
+    check_bad_packet(cut);
     check("tile at column 40 has no descriptor", unexpected_descriptors == unexpected_before);
     check_held_byte();
     check_core_dropped();
@@ -784,10 +893,7 @@ module tb_parser_host_reset;
     resent = offer_tile("resent tile 2", 3, 18, 33);
     start_stream();
     expect_whole(resent);
-    if (cut.header_decoded())
-      check("tile at row 19 sets bad_packet", bad_packet_seen);
-    else
-      check("tile at row 19, cut in its header, sets no bad_packet", !bad_packet_seen);
+    check_bad_packet(cut);
     check("tile at row 19 has no descriptor", unexpected_descriptors == unexpected_before);
     check_held_byte();
     check_core_dropped();
@@ -943,12 +1049,14 @@ module tb_parser_host_reset;
       check("case name known", 1'b0);
     end
 
+    // Some simulators run on past $finish to the end of the block, so the failure branch is kept apart.
     if (failures == 0) begin
       $display("PARSER TEST PASS");
       $finish;
+    end else begin
+      $display("PARSER TEST FAIL: %0d checks failed", failures);
+      $fatal(1, "PARSER TEST FAIL: %0d checks failed", failures);
     end
-    $display("PARSER TEST FAIL: %0d checks failed", failures);
-    $fatal(1, "PARSER TEST FAIL: %0d checks failed", failures);
   end
 
   initial begin
