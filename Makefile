@@ -292,6 +292,23 @@ check-stall: $(GRADE_DIR)/design.json $(STALL_PATCH)
 		{ echo "check-stall: FAIL, no throughput message in the workload run"; exit 1; }
 	echo "check-stall: PASS, the workload run failed on the stalled lanes"
 
+# The grade's stream parser under a host reset in each of its states, by a directed test. The released parser
+# fails it on the dispatch-cycle fault that the grade's patch mends (PARSER_TEST_RTL=rtl, run r26).
+PARSER_TEST_DIR := build/checks/parser_reset
+PARSER_TEST_RTL ?= $(GRADE_DIR)/src/rtl
+.PHONY: check-parser-reset
+check-parser-reset: $(GRADE_DIR)/design.json
+	rm -rf $(PARSER_TEST_DIR)
+	mkdir -p $(PARSER_TEST_DIR)
+	printf '%s\n' $(PARSER_TEST_RTL)/hamlet_fbdec_pkg.sv $(PARSER_TEST_RTL)/stream_parser.sv \
+		tests/cases/parser_host_reset_tb.sv > $(PARSER_TEST_DIR)/files.f
+	status=0; \
+	$(call SIM_UNIT,$(PARSER_TEST_DIR),tb_parser_host_reset,+case=all) > $(PARSER_TEST_DIR)/sim.log 2>&1 || status=$$?; \
+	grep "PARSER TEST" $(PARSER_TEST_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^PARSER TEST PASS" $(PARSER_TEST_DIR)/sim.log; then \
+		echo "check-parser-reset: FAIL on $(PARSER_TEST_RTL), exit $$status, log in $(PARSER_TEST_DIR)/sim.log"; exit 1; fi
+	echo "check-parser-reset: PASS on $(PARSER_TEST_RTL)"
+
 .PHONY: grade-source grade-synth grade-place grade-cts grade-global-route grade-route grade grade-views grade-handoff-sdc grade-path-groups
 grade-source: $(GRADE_DIR)/design.json
 grade-synth grade-place grade-cts grade-global-route grade-route grade grade-views grade-handoff-sdc grade-path-groups: grade-source
@@ -357,6 +374,7 @@ signoff-130: grade-source
 	signoff run signoff/hamlet_fbdec_130.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(GRADE_MAKE) check-floorplan four-state scan-shift clock-report check-views equivalence \
 		FOUR_STATE_RTL=$(GRADE_DIR)/src/rtl || status=1; \
+	$(MAKE) check-parser-reset || status=1; \
 	$(GRADE_MAKE) four-state CHECK_NETLIST=$(GRADE_DIR)/layout/final.v || status=1; \
 	exit $$status
 
@@ -393,6 +411,7 @@ ci:
 	signoff run signoff/hamlet_fbdec_eco.toml --only design,bench --out build/signoff/ci-eco
 	$(MAKE) grade-source
 	signoff run signoff/hamlet_fbdec_130.toml --only lock,design,bench --out build/signoff/ci-130
+	$(MAKE) check-parser-reset
 	$(MAKE) grade-synth
 	signoff run signoff/hamlet_fbdec_130.toml --early $(GRADE_DIR)/synth/hamlet_fbdec.v --out build/signoff/early-130
 	$(MAKE) grade-handoff-sdc

@@ -922,7 +922,13 @@ lost, and once the condition holds again the chip behaves as specified.
 Resets in mid-transfer
 ----------------------
 
-A tile is accepted once its 6-byte header has been taken from the bus. After
+A tile is accepted once the stream parser has decoded its 6-byte header.
+Bytes that the bus has taken but the parser has not yet decoded stand in the
+host FIFO or in the parser's one-byte input register. A host reset empties
+both, so those bytes count as never sent, but for the byte in the input
+register, which the parser may still decode in the cycle in which it sees
+the reset. Whether it does depends on the parser's state and on the
+reset's phase against ``clk_core``. After
 a reset of one domain alone, each tile accepted before the reset is either
 complete in the framebuffer or leaves its position undefined until the next
 tile for that position completes. Every other position keeps its content.
@@ -936,9 +942,11 @@ tile for that position completes. Every other position keeps its content.
    * - host
      - ``host_ready`` low, stream stopped until ``stream_start``. An accepted
        tile whose payload was cut is decoded as if its missing bytes were
-       zero, and written. A packet cut in its header is dropped. A table
+       zero, and written. A packet whose header the parser had not decoded
+       in full is dropped. A table
        packet cut part-way leaves the tables undefined until the next table
-       packet. ``core_dropped`` is set if a packet was cut.
+       packet. ``core_dropped`` is set if the parser had decoded part of a
+       packet.
    * - core
      - ``host_ready`` low, stream stopped until ``stream_start``. Tiles in
        flight are lost, except those whole in a hold slot, which are still

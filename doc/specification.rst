@@ -244,9 +244,10 @@ One domain alone
      - The other sides
      - Status bit
    * - host
-     - bus registers, host FIFO
-     - The parser completes a tile whose payload was cut with zero bytes and
-       stops the stream until ``CONTROL.stream_start``.
+     - bus registers, host FIFO, the parser's input byte register
+     - The parser completes a tile whose header it has decoded with zero
+       bytes in place of the rest of its payload, and stops the stream until
+       ``CONTROL.stream_start``.
      - ``core_dropped``, ``stream_stopped``
    * - core
      - parser, lanes, combiner, scoreboard, code limits
@@ -1037,14 +1038,30 @@ it apart, and the scan links into it are checked for hold in shift. The
 settings are in ``flow/hamlet_fbdec_130.tcl``. Run r23 records the trial,
 and runs r24 and r25 the grade's layout to GDS and its sign-off.
 
-An RTL change of the grade comes only from a timing report of the grade
-that placement, clock scheduling and sizing cannot close. It keeps every
-cycle count of the interface and the code loop, is covered by the testbench
-as it stands, has the grade's netlist proved against the grade's RTL, gets a
-fresh plan review, and goes in as a patch on top of the ECO's patch. There is
-none yet. The two faults of the released RTL that run r21 found (a host
-reset in the parser's dispatch cycle, and a color twice among the first 16
-dictionary colors) are open in both the 115 MHz chip and the grade.
+An RTL change of the grade keeps every cycle count of the interface and the
+code loop, is covered by the testbench as it stands, has the grade's netlist
+proved against the grade's RTL, gets a fresh plan review, and goes in as a
+patch on top of the ECO's patch. The plan allowed only changes that a timing
+report of the grade asks for, and there is none of those. The grade carries
+one other change, because its testbench fails without it at 7.692 ns (run
+r21): a host reset that the stream parser first saw in the cycle that
+dispatched a tile sent no tile to a lane but marked the position busy all the
+same, so the next tile for that position waited for ever. The interface
+requires such a tile to be written with its missing bytes as zero. The
+grade's patch (``grade/host_reset_dispatch.patch``) lets a tile whose header
+the parser has read go on to a lane after a host reset, with its payload
+filled with zeros, and counts a tile of zero length as whole once its header
+is in. A stream without a host reset runs exactly as before. A directed test
+of the parser (``make check-parser-reset``) cuts the link in each parser
+state and must fail on the released parser. The review of the change is in
+the design review, and run r26 records the grade built with it.
+
+The second fault that run r21 found, a color twice among the first 16
+dictionary colors, stays as it is in both the 115 MHz chip and the grade.
+The interface's section Color cache can be read two ways there (the first
+entry of that color moves, or the entry that was hit), the RTL does the
+latter and the testbench's reference model the former, and no run at the
+bench's fixed seeds meets the case. Which reading stands is open.
 
 Sizing
 ======
