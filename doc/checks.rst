@@ -2,12 +2,15 @@
 Checks
 ======
 
-Besides sign-off, we run two checks of our own in the simulator. The first
+Besides sign-off, we run three checks of our own in the simulator. The first
 starts the whole chip from unknown state and checks that a reset leaves every
 control output defined and quiet. The second shifts a pattern through the four
 scan chains of the placed netlist, since sign-off does not trace the chains.
-Both use the PDK's cell, IO and SRAM models where they are installed. A third
-counts what the ECO changed in the layout.
+Both use the PDK's cell, IO and SRAM models where they are installed. The
+third drives the 130 MHz grade's stream parser alone through host resets in
+each of its states, since the testbench meets the parser's dispatch cycle
+only at some reset phases. A fourth check counts what the ECO changed in the
+layout.
 
 Each script exits non-zero on any miss, and also when a tool, a model, the
 netlist or the result line is missing.
@@ -78,6 +81,27 @@ netlist or the result line is missing.
        latch scan_lockup_0 follows a falling-edge flop and holds its bit a
        cycle more``, exit 1.
 
+   * - Parser under host resets (``tests/cases/parser_host_reset_tb.sv``)
+     - The grade's ``stream_parser`` alone, with a model of the host FIFO
+       (emptied while the link is down) and of three lanes. Eleven cases
+       cut ``host_link_up`` for 100 cycles in the dispatch cycle, right
+       after a header, in a wait on a busy position, in the payload, after
+       1, 3 and 5 header bytes, with zero-length, bad-position and oversize
+       tiles, before a table packet, between packets, and with a core reset
+       during the flush. From the ports only, it checks one descriptor for
+       each tile whose header was decoded and none for one cut in its
+       header, zero payload bytes after the cut (the byte in the parser's
+       input register may arrive whole or as zero), ``core_dropped`` and
+       ``bad_packet`` as the interface gives them, no table write while a
+       lane holds a tile, and that the resent tile for the cut position is
+       dispatched within 500 cycles with its own bytes.
+     - ``make check-parser-reset``, also run by CI and ``make
+       signoff-130``; ``PARSER_TEST_RTL=rtl`` for the released parser
+     - The released parser (``PARSER_TEST_RTL=rtl``): ``dispatch: resent
+       tile dispatched within 500 cycles: FAIL``, ``PARSER TEST FAIL: 30
+       checks failed``, exit 1 (run r26). Copies of the grade's parser
+       with a wrong held byte, ``core_dropped`` never set, or nonzero
+       flush bytes: 8, 13 and 12 checks failed.
    * - ECO instance count (``scripts/check_eco.py``)
      - Reads the COMPONENTS and NETS sections of the signed-off DEF and of
        the ECO's DEF, filler cells aside, and counts the instances that were

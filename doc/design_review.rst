@@ -405,9 +405,9 @@ their states name the runs still to cover them.
        10.74 at 7.692 ns.
      - the mutants check of the grade at its clock, and a stall mutant seen
        to fail at 7.692 ns (run r21)
-     - fixed: the stall mutant fails at 9.98 Mpixel/s a lane (r21). Open:
-       the grade's mutants check cannot run while its reset_host run fails
-       on a fault of the released RTL (r21)
+     - closed: the stall mutant fails at 9.98 Mpixel/s a lane (r21), and
+       the grade's mutants check at 7.692 ns caught 26 of 30 and 17 of 20
+       once the grade carried the parser patch (r26)
    * - 28
      - The core period stood in four places of the constraints: the clock,
        its setup uncertainty, the crossing bounds and the ``rst_n``
@@ -453,3 +453,84 @@ The reviewer found these sound: the lane rate at the release's cycle count
 load, the spare rows and hold slots at the faster lane, the code loop with
 the table RAM, the crossings and reset recovery, SRAM hold, static IR drop,
 shift mode and the modes of the limits.
+
+Review of the grade's parser change
+===================================
+
+The grade's patch of the stream parser (a host reset first seen in the
+dispatch cycle, specification section 130 MHz grade) was reviewed by a
+reviewer outside the change, who had the requirements, the plan, the
+specification, the interface, the released RTL and the patch. It found no
+fault of the patched parser that it could show, and three faults around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 31
+     - The change is not one that a timing report asked for, which was the
+       plan's only ground for an RTL change of the grade. The documents
+       still called the fault open, and the grade's netlist and layout came
+       from the RTL before the patch, so its proof and sign-off no longer
+       stood for the grade.
+     - medium
+     - The specification states the change and its ground: the interface
+       requires the cut tile to be written, and the requirements ask that
+       each reset alone pass in mid-traffic. The grade is synthesized, laid
+       out, proved and signed off again with the patch.
+     - ``make signoff-130`` (run r26)
+     - closed: the specification states the change, and the grade built
+       with it gave SIGNOFF OPEN on the pad load alone, with all twelve
+       runs, coverage, mutants (26 of 30, 17 of 20), the gate-level runs
+       and the equivalence proof passed (r26)
+   * - 32
+     - The testbench does not meet the case reliably. In the simulator the
+       released parser passes reset_host at seed 1 and 7.692 ns, and at
+       seeds 35 and 88 and 8.695 ns, which fail in the sign-off bench
+       (r21), because the fault needs the reset to reach the parser in one
+       exact cycle. The patch could break again unseen.
+     - medium
+     - A directed test of the parser that cuts the host link in each parser
+       state, the dispatch cycle included, and must fail on the released
+       parser.
+     - ``make check-parser-reset``, in CI and in ``make signoff-130``
+     - closed: the grade's parser passes all eleven cases, and the released
+       parser fails 30 checks in four of them, the dispatch cycle among
+       them (r26)
+   * - 33
+     - The interface called a tile accepted once its header was taken from
+       the bus. A host reset empties the host FIFO, so a tile whose header
+       was still in the FIFO is never written, and a tile waiting for a lane
+       gets zeros in place of payload bytes that the bus had already taken.
+       Release 1.0 behaves the same.
+     - low
+     - No RTL change. The interface calls a tile accepted once the parser
+       has decoded its header, and bytes that the parser has not yet decoded
+       (in the host FIFO or its one-byte input register) count as never
+       sent.
+     - reset_host runs, which leave a cut tile's position undefined; the
+       directed test of the parser
+     - closed: the interface's section Resets in mid-transfer states it,
+       including the input register's byte, which the parser may still
+       decode in the cycle in which it sees the reset (r26)
+
+The reviewer ran the released and the patched parser in a unit bench of its
+own, with the link falling in the dispatch cycle, after the header, in a
+wait on a busy position with the link back before the position frees, with
+zero-length and oversize tiles, with a bad position, with a table packet
+after a cut tile, and with a core reset during the flush. It found these
+sound: with the link up the two parsers are equal (a formal comparison with
+``host_link_up`` held high, and 600,000 cycles of random streams side by
+side without a difference), no tile is dispatched twice, a tile of zero
+length never starts a flush, and the minimum host reset keeps the link low
+for about 104 core cycles where the patch needs two. With the link low for
+one core cycle only, which the minimum length rules out, the patched parser
+takes the restarted stream's first bytes as the cut tile's payload. It did
+not run the sign-off bench, the grade's synthesis or the gate-level runs,
+and it read, but did not simulate, an SDRAM reset during a flush.

@@ -510,8 +510,10 @@ Known weaknesses
   8.695 ns seeds 35, 88 and 95 of 1 to 300). With a color twice among
   dictionary entries 0 to 15, the color cache moves the entry that was hit,
   while the section Color cache of the interface notes and the reference
-  model move the first entry of that color (seeds 114, 123 and 151). Neither
-  is fixed: the grade's plan admits RTL changes only from a timing report.
+  model move the first entry of that color (seeds 114, 123 and 151). Release
+  1.0 keeps both. The 130 MHz grade carries a patch of the stream parser for
+  the first (run r26), with the directed parser test below. The second
+  waits on a decision of which reading of the interface stands.
 
 Mutants
 -------

@@ -290,6 +290,20 @@ otherwise. Area is the standard cell area without macros and pads.
      - 64,707 after synthesis, 76,833 placed
      - 1.40
 
+   * - r26 130 MHz grade with the parser's host reset patch, whole sign-off
+     - 8483218 (layout from the sources of 6491071, equal RTL)
+     - GDS and views; sign-off OPEN on the listed pad load alone, every
+       other check passed (bench, coverage, mutants and gate-level runs
+       included)
+     - +0.483 sign-off (lane 0 code loop); code loop into the table RAM
+       address +1.05 in the layout timer
+     - 0
+     - +0.091 (fast), shift +0.052
+     - 0
+     - 0
+     - 65,953 after synthesis, 78,610 placed
+     - 1.41
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
@@ -298,4 +312,4 @@ r13_sdram_dq_pad_load.rst, r14_equivalence_rtl.rst, r15_display_output_stage.rst
 r17_release_frozen.rst, r18_release_eco.rst, r19_release_signoff.rst,
 r20_release_commit.rst, r21_bench_both_periods.rst, r22_release_rebuild.rst,
 r23_grade_trial.rst, r24_grade_signoff.rst,
-r25_grade_capture_leaves.rst.
+r25_grade_capture_leaves.rst, r26_grade_parser_fix.rst.
