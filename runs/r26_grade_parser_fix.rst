@@ -141,6 +141,12 @@ rebuild on clean clones.
 The only open item is the ``sdram_dq`` pad load of the 115 MHz chip (run
 r13), listed in signoff/pending. The grade is not signed off.
 
+On the idle machine afterwards the grade's bench check alone
+(``--only bench``) added up 39.5 s of simulation for the twelve runs,
+reset_host 5.6 s of it, where r21's failing reset_host waited 6.1 s for its
+watchdog. That is 0.5 s under the bench's 40 s, and beside other runs the
+total came to 39.8 s, so the margin is thin.
+
 The mutants check caught 26 of 30 of the fixed draw and 17 of 20 of the
 control draw at 7.692 ns, the grade's bar being 85% and 70%. The survivors
 are those of release 1.0 (verification notes, section Mutants) and of the
