@@ -212,6 +212,23 @@ and TopMetal2 ring and straps, with Metal5 straps over every SRAM. The static
 drop passed sign-off's 3% limit on both rails at the workload's power, with
 1.05% (12.6 mV) on the worse rail at 105 mW (run r20). The IO supplies IOVDD and IOVSS are joined by pad abutment.
 
+Known faults of release 1.0
+===========================
+
+Two faults of the released RTL show only at some clock phases and
+dictionaries (run r21). Both databases of release 1.0 carry them.
+
+- A host reset that the stream parser first sees in the cycle in which it
+  dispatches a tile leaves that tile's position busy, and the stream stops
+  with ``host_ready`` low at the next tile for that position. A core, SDRAM
+  or full reset clears it, so a driver that finds the stream stalled after a
+  host reset can recover with the core domain's soft reset. The 130 MHz
+  grade carries the fix (specification, section 130 MHz grade).
+- With a color twice among dictionary entries 0 to 15, a cache hit on the
+  later copy moves that copy to the front, where the interface's section
+  Color cache can also be read to move the first copy. A driver that codes
+  every cache hit with the first entry of its color is not affected.
+
 What is not signed off
 ======================
 
