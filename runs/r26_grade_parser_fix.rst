@@ -10,7 +10,9 @@ coverage, mutants and gate-level checks failed with it. The interface
 requires such a tile to be written with its missing bytes as zero, and the
 requirements ask that each reset alone pass in mid-traffic, so the grade now
 carries the change that r21 probed as a patch of its own on top of the ECO's
-(``grade/host_reset_dispatch.patch``, commit 6491071). The plan admitted only
+(``grade/host_reset_dispatch.patch``, commit 6491071). It is the file that
+r21 and r25 name ``tests/cases/parser_dispatch_drop.patch``, moved, and its
+probe target ``make probe-parser-fix`` went with the move. The plan admitted only
 RTL changes that a timing report asks for; the specification (section
 130 MHz grade) states this one and its ground. Release 1.0 keeps the fault.
 
