@@ -6,7 +6,8 @@ Until r25 the grade's reset_host run failed at 7.692 ns on a fault of the
 released stream parser (run r21): a host reset that the parser first sees in
 the cycle that dispatches a tile sends no tile to a lane but still marks the
 position busy, and the next tile for that position waits for ever. The
-coverage, mutants and gate-level checks failed with it. The interface
+coverage and mutants checks could not run while it failed, and the
+gate-level runs failed with it. The interface
 requires such a tile to be written with its missing bytes as zero, and the
 requirements ask that each reset alone pass in mid-traffic, so the grade now
 carries the change that r21 probed as a patch of its own on top of the ECO's
@@ -80,7 +81,9 @@ The grade was synthesized and laid out again from the sources of 6491071
 (floorplan to GDS in about 20 minutes at 8 threads). Its first sign-off,
 stopped after five minutes, reported ``fail pending/run/test=reset_host,seed=1:
 nothing fails under the pending row``, so the rows of the bench, coverage,
-mutants and gate-level checks left signoff/pending (8483218). The whole
+mutants and gate-level checks left signoff/pending (8483218). A dry run of
+make (``-n``) then started the recipe's sign-off line all the same, and it
+was stopped after three minutes with nothing taken from it. The whole
 ``make signoff-130`` of 8483218 then reused that layout (synthesis ran again
 and gave the same netlist; no layout stage ran) and gave::
 
