@@ -162,8 +162,14 @@ enable held high, and in the control draw a ring counter bit, the parser's
 testbench is held as it is, so they get no new test here.
 
 Synthesis of the patched RTL gave 1,246 more cells than r25's (65,953
-against 64,707) for a change of three statements in one unit. We did not
-trace where they went; utilization stays at 52.3%. At slow the five worst
+against 64,707) for a change of three statements in one unit. We traced
+this afterwards (commit 2b882fc): synthesis builds the whole design at two
+efforts and keeps the one it rates better, and it kept the other build for
+the patched RTL. A copy of the grade's sources without the parser patch,
+synthesized by the same script, gave r25's count again. Both netlists have
+13,316 registers and areas within 0.14%, and the difference is mostly
+inverters (+2,270) and ``a22oi`` cells (+1,399) against fewer ``nand2``,
+``o21ai`` and ``a21o`` cells. Utilization stays at 52.3%. At slow the five worst
 ``clk_core`` paths end at +0.483 to +0.651 ns in lane 0 and lane 2's code
 loops and lane 2's tile RAM write data. The code loop into the table RAM
 address and the tile RAM read are not among them, and the layout timer after
