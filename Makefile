@@ -254,8 +254,9 @@ check-eco: $(ECO_LAYOUT)/final.odb
 # hamlet_fbdec_130 is the frozen RTL with the ECO's patch and the grade's own patch, synthesized and laid out
 # afresh with clk_core at 7.692 ns. Its copy of the sources and its build stand in build/grade, and the stage
 # rules above run there on a make call of their own, with the grade's core period and flow settings.
-# The grade's patch mends the stream parser's host reset in the dispatch cycle (run r26).
-GRADE_PATCH := grade/host_reset_dispatch.patch
+# The grade's patches mend the stream parser's host reset in the dispatch cycle (run r26) and its core_dropped
+# flag for a tile whose last byte is taken at the reset (run r27), in this order.
+GRADE_PATCH := grade/host_reset_dispatch.patch grade/host_reset_last_byte.patch
 GRADE_DIR := build/grade
 GRADE_PERIOD := 7.692
 GRADE_RTL_FILES = $(addprefix $(GRADE_DIR)/src/,$(RTL_FILES))
@@ -271,7 +272,7 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.sig
 	cp -r rtl tb $(GRADE_DIR)/src/
 	cp doc/interface.rst $(GRADE_DIR)/src/doc/
 	patch -s -d $(GRADE_DIR)/src -p1 < $(ECO_PATCH)
-	patch -s -d $(GRADE_DIR)/src -p1 < $(GRADE_PATCH)
+	for grade_patch in $(GRADE_PATCH); do patch -s -d $(GRADE_DIR)/src -p1 < $$grade_patch || exit 1; done
 	sed -e 's|"rtl/|"$(GRADE_DIR)/src/rtl/|' -e 's|"tb/|"$(GRADE_DIR)/src/tb/|' \
 		-e 's|\(_ns": \)8\.695|\1$(GRADE_PERIOD)|' design.json > $@
 

@@ -946,7 +946,9 @@ tile for that position completes. Every other position keeps its content.
        in full is dropped. A table
        packet cut part-way leaves the tables undefined until the next table
        packet. ``core_dropped`` is set if the parser had decoded part of a
-       packet.
+       packet and drops the rest. A tile whose last payload byte the parser
+       decodes from its input register in the cycle in which it sees the
+       reset is whole, and ``core_dropped`` stays low for it.
    * - core
      - ``host_ready`` low, stream stopped until ``stream_start``. Tiles in
        flight are lost, except those whole in a hold slot, which are still

@@ -1056,6 +1056,18 @@ of the parser (``make check-parser-reset``) cuts the link in each parser
 state and must fail on the released parser. The review of the change is in
 the design review, and run r26 records the grade built with it.
 
+Run at 60 seeds that vary the lanes' backpressure, the source's gaps and the
+packets, the directed test found one more fault of the host reset (run r27).
+When the link falls while the last payload byte of a tile is in the parser's
+input register, the parser still decodes that byte, so the tile goes to its
+lane whole, but it also set ``core_dropped``, which the interface keeps for
+dropped partial work. The grade's second patch
+(``grade/host_reset_last_byte.patch``, applied after the first) does not
+count the reset as a drop in the cycle in which the parser takes the last
+payload byte of a tile. No data was lost in that case, so the flag reported
+a drop that did not happen. The change keeps every cycle count, and a stream
+without a host reset runs exactly as before.
+
 The second fault that run r21 found, a color twice among the first 16
 dictionary colors, stays as it is in both the 115 MHz chip and the grade.
 The interface's section Color cache can be read two ways there (the first
