@@ -293,9 +293,11 @@ check-stall: $(GRADE_DIR)/design.json $(STALL_PATCH)
 		{ echo "check-stall: FAIL, no throughput message in the workload run"; exit 1; }
 	echo "check-stall: PASS, the workload run failed on the stalled lanes"
 
-# The grade's stream parser under a host reset in each of its states, by a directed test. The released parser
-# fails it on the dispatch-cycle fault that the grade's patch mends (PARSER_TEST_RTL=rtl, run r26).
+# The grade's stream parser under a host reset in each of its states, by a directed test at fixed seeds, which
+# set the lanes' backpressure, the source's gaps and the packets. The released parser fails it on the two faults
+# that the grade's patches mend (PARSER_TEST_RTL=rtl, runs r26 and r27).
 PARSER_TEST_DIR := build/checks/parser_reset
+PARSER_TEST_SEEDS ?= $(shell seq 1 60)
 PARSER_TEST_RTL ?= $(GRADE_DIR)/src/rtl
 .PHONY: check-parser-reset
 check-parser-reset: $(GRADE_DIR)/design.json
@@ -303,12 +305,20 @@ check-parser-reset: $(GRADE_DIR)/design.json
 	mkdir -p $(PARSER_TEST_DIR)
 	printf '%s\n' $(PARSER_TEST_RTL)/hamlet_fbdec_pkg.sv $(PARSER_TEST_RTL)/stream_parser.sv \
 		tests/cases/parser_host_reset_tb.sv > $(PARSER_TEST_DIR)/files.f
-	status=0; \
-	$(call SIM_UNIT,$(PARSER_TEST_DIR),tb_parser_host_reset,+case=all) > $(PARSER_TEST_DIR)/sim.log 2>&1 || status=$$?; \
-	grep "PARSER TEST" $(PARSER_TEST_DIR)/sim.log; \
-	if [ $$status -ne 0 ] || ! grep -q "^PARSER TEST PASS" $(PARSER_TEST_DIR)/sim.log; then \
-		echo "check-parser-reset: FAIL on $(PARSER_TEST_RTL), exit $$status, log in $(PARSER_TEST_DIR)/sim.log"; exit 1; fi
-	echo "check-parser-reset: PASS on $(PARSER_TEST_RTL)"
+	failed=0; \
+	for seed in $(PARSER_TEST_SEEDS); do \
+		status=0; \
+		$(call SIM_UNIT,$(PARSER_TEST_DIR),tb_parser_host_reset,+case=all +seed=$$seed) \
+			> $(PARSER_TEST_DIR)/sim_$$seed.log 2>&1 || status=$$?; \
+		if [ $$status -ne 0 ] || ! grep -q "^PARSER TEST PASS" $(PARSER_TEST_DIR)/sim_$$seed.log; then \
+			failed=$$((failed + 1)); \
+			echo "seed $$seed: $$(grep -m1 '^PARSER TEST' $(PARSER_TEST_DIR)/sim_$$seed.log || echo 'no result line'), exit $$status"; \
+		fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then \
+		echo "check-parser-reset: FAIL on $(PARSER_TEST_RTL), $$failed of $(words $(PARSER_TEST_SEEDS)) seeds, logs in $(PARSER_TEST_DIR)"; \
+		exit 1; fi
+	echo "check-parser-reset: PASS on $(PARSER_TEST_RTL), $(words $(PARSER_TEST_SEEDS)) seeds"
 
 .PHONY: grade-source grade-synth grade-place grade-cts grade-global-route grade-route grade grade-views grade-handoff-sdc grade-path-groups
 grade-source: $(GRADE_DIR)/design.json

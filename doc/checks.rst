@@ -83,25 +83,44 @@ netlist or the result line is missing.
 
    * - Parser under host resets (``tests/cases/parser_host_reset_tb.sv``)
      - The grade's ``stream_parser`` alone, with a model of the host FIFO
-       (emptied while the link is down) and of three lanes. Eleven cases
-       cut ``host_link_up`` for 100 cycles in the dispatch cycle, right
-       after a header, in a wait on a busy position, in the payload, after
-       1, 3 and 5 header bytes, with zero-length, bad-position and oversize
-       tiles, before a table packet, between packets, and with a core reset
-       during the flush. From the ports only, it checks one descriptor for
-       each tile whose header was decoded and none for one cut in its
-       header, zero payload bytes after the cut (the byte in the parser's
-       input register may arrive whole or as zero), ``core_dropped`` and
-       ``bad_packet`` as the interface gives them, no table write while a
-       lane holds a tile, and that the resent tile for the cut position is
-       dispatched within 500 cycles with its own bytes.
-     - ``make check-parser-reset``, also run by CI and ``make
-       signoff-130``; ``PARSER_TEST_RTL=rtl`` for the released parser
-     - The released parser (``PARSER_TEST_RTL=rtl``): ``dispatch: resent
-       tile dispatched within 500 cycles: FAIL``, ``PARSER TEST FAIL: 30
-       checks failed``, exit 1 (run r26). Copies of the grade's parser
-       with a wrong held byte, ``core_dropped`` never set, or nonzero
-       flush bytes: 8, 13 and 12 checks failed.
+       (emptied while the link is down) and of three lanes with two-deep
+       descriptor queues, a payload ring read at a random pace and random
+       ``tile_ready``, ``payload_ready`` and ``lane_idle`` delays. Each of
+       60 seeds sets the backpressure level, the source's valid gaps, the
+       packets, the link-down phase and its length (100 to 159 cycles).
+       Fourteen cases cut ``host_link_up``: in every cycle from the last
+       header byte to the descriptor (found from the ports by an uncut
+       replay, so the dispatch cycle is among them), in a wait on a busy
+       position, in the payload, after 1 to 5 header bytes, with
+       zero-length, bad-position and oversize tiles, before and inside a
+       table packet (in a lane wait, the counts, the symbols and the
+       dictionary), between packets, with a descriptor or payload word
+       waiting for a lane, with the last payload byte of a tile in the
+       input register (payload lengths 1, 8, 9 and one random), and with a
+       core reset during the flush. From the ports only, it checks one
+       descriptor for each tile whose header was decoded and none for one
+       cut in its header, zero payload bytes after the cut (the byte in
+       the input register may arrive whole or as zero, the same at every
+       port), ``core_dropped`` pulsed when part of a packet was dropped
+       and low when none was, ``bad_packet`` as the interface gives it,
+       every table word and code limit of the next table packet, no table
+       write while a lane holds a tile, and that the resent tile for the
+       cut position is dispatched with its own bytes.
+     - ``make check-parser-reset`` (60 seeds, about 12 s), also run by CI
+       and ``make signoff-130``; ``PARSER_TEST_RTL=rtl`` for the released
+       parser
+     - The released parser (``PARSER_TEST_RTL=rtl``): all 60 seeds fail,
+       39 to 55 checks each, every seed with ``tile whose header was
+       decoded gets exactly one descriptor when the link falls in its
+       dispatch cycle: FAIL`` and ``last_byte[1, lanes free]:
+       core_dropped stays low when no part of a packet was decoded: FAIL``
+       (run r27). The grade's parser without its second patch
+       fails the 8 ``last_byte`` trials that take the byte on every seed.
+       Scratch copies of the grade's parser with the table address or
+       limit counter not cleared, a flush that overwrites a waiting
+       payload word, a descriptor withdrawn without ``tile_ready``, or the
+       first patch without ``S_CHECK``: each fails (the limit counter on
+       56 of 60 seeds, the others on all 60).
    * - ECO instance count (``scripts/check_eco.py``)
      - Reads the COMPONENTS and NETS sections of the signed-off DEF and of
        the ECO's DEF, filler cells aside, and counts the instances that were

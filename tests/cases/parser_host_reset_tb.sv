@@ -1,19 +1,26 @@
 `timescale 1ns/1ps
 
-// Stream parser against host resets in mid-transfer, one case a run.
+// Stream parser against host resets in mid-transfer.
 module tb_parser_host_reset;
 
   import hamlet_fbdec_pkg::*;
 
   // CLOCK AND BOUNDS
   localparam real CORE_PERIOD = 7.692;
+  localparam real STEP_DELAY = 0.05;
   localparam int  LINK_DOWN_CYCLES = 100;
+  localparam int  LINK_DOWN_SPREAD = 60;
   localparam int  CORE_RESET_CYCLES = 10;
   localparam int  DISPATCH_BOUND = 500;
   localparam int  START_ATTEMPTS = 40;
   localparam int  START_SPACING = 20;
   localparam int  HEADER_BYTES = 6;
-  localparam int  RUN_BOUND = 2000000;
+  localparam int  SWEEP_LIMIT = 64;
+  localparam int  RUN_BOUND = 4000000;
+
+  // TABLE PACKET LAYOUT
+  localparam int DICTIONARY_OFFSET = 261;
+  localparam int TABLE_WORDS = 256;
 
   // PARSER PORTS
   logic                   clk_core = 1'b0;
@@ -33,7 +40,7 @@ module tb_parser_host_reset;
   logic [LANES-1:0]       payload_valid;
   logic [LANES-1:0]       payload_ready = '1;
   logic [LANES-1:0][63:0] payload_data;
-  logic [LANES-1:0][7:0]  ring_free_words;
+  logic [LANES-1:0][7:0]  ring_free_words = {LANES{8'(RING_WORDS)}};
   logic [LANES-1:0]       lane_idle = '1;
   logic [LANES-1:0]       table_write;
   logic [LANES-1:0][7:0]  table_address;
@@ -57,11 +64,45 @@ module tb_parser_host_reset;
 
   // The host FIFO is empty while the link is down, so the source is gated here as well as flushed.
   assign byte_valid = host_link_up && source_valid;
-  assign ring_free_words = {LANES{8'(RING_WORDS)}};
 
   initial forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
 
   stream_parser dut (.*);
+
+  // RANDOM STREAMS
+  // A stream of its own for the stimulus, the lanes and the source, so that a case can replay the lanes and the
+  // source exactly while its stimulus choices move on.
+  class random_stream;
+    int unsigned state;
+
+    function new(int unsigned seed, int unsigned stream);
+      state = seed * 32'h9E37_79B9 + stream * 32'h85EB_CA6B + 32'h2545_F491;
+      if (state == 0)
+        state = 32'h1234_5678;
+      repeat (4) void'(next());
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int range);
+      if (range <= 1)
+        return 0;
+      return int'(next() % range);
+    endfunction
+
+    function int between(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
 
   // PACKETS
   typedef enum {HELD_UNKNOWN, HELD_DECODED, HELD_LOST} held_outcome_t;
@@ -85,6 +126,11 @@ module tb_parser_host_reset;
     int            words_due;
     logic [63:0]   words[$];
     bit            done;
+    int            header_cycle = -1;  // edge that took the last header byte
+    int            shown_cycle = -1;   // first edge after it with a descriptor shown
+    int            consumed;           // words the lane has read from its ring
+    int            finish_wait = -1;
+    int            writeback_wait;
 
     function bit position_valid();
       return x < TILE_COLUMNS && y < TILE_ROWS;
@@ -158,14 +204,25 @@ module tb_parser_host_reset;
     endfunction
   endclass
 
+  typedef struct {
+    int          address;
+    logic [31:0] data;
+  } table_entry_t;
+
+  typedef struct {
+    int code_context;
+    int length;
+    int value;
+    int offset;
+  } limit_entry_t;
+
   // TEST STATE
   packet packets[$];                 // every packet of the case, in stream order
   packet source[$];                  // packets not yet wholly taken
-  packet lane_tiles[LANES][$];
-  packet done_queue[$];
+  packet lane_tiles[LANES][$];       // tiles queued or decoding in each lane
+  packet writeback[$];               // tiles out of their lane and not yet complete
   bit    hold_done = 1'b0;
   int    cycle;
-  int    packet_count;
 
   string case_name;
   int    failures;
@@ -185,6 +242,40 @@ module tb_parser_host_reset;
   packet cut_packets[$];             // packets begun but not wholly decoded at the last cut
   bit    core_dropped_after_cut;
   bit    bad_packet_seen;
+
+  // SEEDS AND PACING
+  int unsigned  seed;
+  random_stream stimulus = new(1, 0);
+  random_stream lane_random = new(1, 1);
+  random_stream source_random = new(1, 2);
+  int unsigned  stream_seed;
+  int           lane_level;
+  int           gap_level;
+  int           patience;            // bound multiplier for slow lanes and a sparse source
+  int           stall_percent;
+  int           stall_run;
+  int           decode_stall_percent;
+  int           finish_range;
+  int           writeback_range;
+  int           lag_range;
+  int           gap_percent;
+  int           reserved[$];         // positions used in the case
+  int           case_start_cycle;
+
+  // LANE STATE
+  int    idle_lag[LANES];
+  int    tile_stall[LANES];
+  int    payload_stall[LANES];
+  bit    hold_descriptors = 1'b0;
+  bit    hold_payload = 1'b0;
+  bit    descriptor_waiting;
+  bit    payload_waiting;
+  packet header_watch;
+
+  // TABLE CAPTURE
+  bit           table_capture;
+  table_entry_t table_log[LANES][$];
+  limit_entry_t limit_log[LANES][$];
 
   // INPUT REGISTER MODEL
   // Taken from the byte handshake alone. A byte taken at one edge stays in the register until an edge with
@@ -207,36 +298,122 @@ module tb_parser_host_reset;
     end
   endfunction
 
+  // POSITIONS
+  function automatic void reserve(int x, int y);
+    reserved.push_back(y * 256 + x);
+  endfunction
+
+  function automatic void pick_position(output int x, output int y);
+    bit clash;
+    do begin
+      x = stimulus.below(TILE_COLUMNS);
+      y = stimulus.below(TILE_ROWS);
+      clash = 1'b0;
+      foreach (reserved[index])
+        if (reserved[index] == y * 256 + x)
+          clash = 1'b1;
+    end while (clash);
+    reserve(x, y);
+  endfunction
+
   // PACKET BUILDERS
-  function automatic packet offer_tile(string name, int x, int y, int length);
-    packet tile;
+  // A tile at a position already used in the case gets a length of its own, so that a descriptor can be credited
+  // to exactly one of them.
+  function automatic int new_length(int x, int y, int low, int high);
+    int  length;
+    bit  clash;
+    do begin
+      length = stimulus.between(low, high);
+      clash = 1'b0;
+      foreach (packets[index])
+        if (packets[index].is_tile && packets[index].x == x && packets[index].y == y && packets[index].length == length)
+          clash = 1'b1;
+    end while (clash);
+    return length;
+  endfunction
+
+  // The content number fixes the bytes, so a sweep can send the same tile again. Payload bytes are never zero,
+  // so that a held byte flushed as zero can be told from one decoded.
+  function automatic packet offer_tile(string name, int x, int y, int length, int unsigned content = 0);
+    packet        tile;
+    random_stream fill;
+    if (content == 0)
+      content = stimulus.next();
+    fill = new(content, 7);
     tile = new();
-    packet_count++;
     tile.name = name;
     tile.is_tile = 1'b1;
     tile.x = x;
     tile.y = y;
-    tile.delta = packet_count[0];
+    tile.delta = fill.below(2);
     tile.length = length;
-    tile.bytes = '{PACKET_TILE, 8'(x), 8'(y), {7'b0, tile.delta}, 8'(length), 8'(length >> 8)};
+    tile.bytes = '{PACKET_TILE, 8'(x), 8'(y), {7'(fill.below(128)), tile.delta}, 8'(length), 8'(length >> 8)};
     for (int index = 0; index < length; index++)
-      tile.bytes.push_back(8'((packet_count * 29 + index * 7) % 251 + 1));
+      tile.bytes.push_back(8'(fill.between(1, 255)));
     packets.push_back(tile);
     source.push_back(tile);
     return tile;
   endfunction
 
-  function automatic packet offer_table();
+  function automatic packet offer_table(string name = "table packet");
     packet load;
     load = new();
-    packet_count++;
-    load.name = "table packet";
+    load.name = name;
     load.bytes = '{PACKET_TABLE};
     for (int index = 1; index < TABLE_PACKET_BYTES; index++)
-      load.bytes.push_back(8'(index * 5 + 3));
+      load.bytes.push_back(8'(stimulus.below(256)));
     packets.push_back(load);
     source.push_back(load);
     return load;
+  endfunction
+
+  // TABLE CONTENT
+  function automatic int counts_offset(int code_context);
+    return (code_context == 0) ? 1 : (code_context == 1) ? 141 : 217;
+  endfunction
+
+  function automatic int list_size(int code_context);
+    return (code_context == 0) ? 128 : (code_context == 1) ? 64 : 32;
+  endfunction
+
+  // Packet offset of the first byte that a table RAM word holds
+  function automatic int word_source(int address);
+    if (address < CONTEXT1_BASE)
+      return counts_offset(0) + MAX_CODE_BITS + address;
+    if (address < CONTEXT2_BASE)
+      return counts_offset(1) + MAX_CODE_BITS + address - CONTEXT1_BASE;
+    if (address < DICTIONARY_BASE)
+      return counts_offset(2) + MAX_CODE_BITS + address - CONTEXT2_BASE;
+    return DICTIONARY_OFFSET + 4 * (address - DICTIONARY_BASE);
+  endfunction
+
+  // A symbol is read from bits 7:0 of its word. A dictionary word holds two colors, the even one in bits 15:0.
+  function automatic bit word_matches(packet load, int address, logic [31:0] data);
+    int first;
+    first = word_source(address);
+    if (address < DICTIONARY_BASE)
+      return data[7:0] === load.bytes[first];
+    return data === {load.bytes[first + 3], load.bytes[first + 2], load.bytes[first + 1], load.bytes[first]};
+  endfunction
+
+  // Limit and offset of one code length, with first and limit kept to 13 bits and offset modulo the list size
+  function automatic void code_limit(packet load, int code_context, int length, output int limit, output int offset);
+    int first;
+    int base;
+    int count;
+    int size;
+    first = 0;
+    base = 0;
+    limit = 0;
+    offset = 0;
+    size = list_size(code_context);
+    for (int code_length = 1; code_length <= length; code_length++) begin
+      count = load.bytes[counts_offset(code_context) + code_length - 1];
+      limit = ((first + count) << (MAX_CODE_BITS - code_length)) % 8192;
+      offset = (((base - first) % size) + size) % size;
+      first = ((first + count) << 1) % 8192;
+      base += count;
+    end
   endfunction
 
   // LANE MODEL
@@ -267,6 +444,11 @@ module tb_parser_host_reset;
           position_conflicts++;
           $display("%s: %s dispatched at cycle %0d while its position is busy", case_name, match.name, cycle);
         end
+    foreach (writeback[index])
+      if (writeback[index].x == match.x && writeback[index].y == match.y) begin
+        position_conflicts++;
+        $display("%s: %s dispatched at cycle %0d while its position is busy", case_name, match.name, cycle);
+      end
 
     for (int index = match_index + 1; index < packets.size(); index++)
       if (packets[index].descriptors > 0 && packets[index].x == match.x && packets[index].y == match.y) begin
@@ -282,8 +464,6 @@ module tb_parser_host_reset;
     match.lane = lane;
     match.words_due = (int'(tile_length[lane]) + 7) / 8;
     lane_tiles[lane].push_back(match);
-    if (match.words_due == 0)
-      done_queue.push_back(match);
   endtask
 
   task automatic take_word(int lane);
@@ -302,9 +482,21 @@ module tb_parser_host_reset;
 
     target.words.push_back(payload_data[lane]);
     target.resolve_from_words();
-    if (target.words.size() == target.words_due)
-      done_queue.push_back(target);
   endtask
+
+  function automatic bit lanes_hold_tiles();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_tiles[lane].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit every_lane_holds_tile();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_tiles[lane].size() == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // MONITOR
   always @(posedge clk_core) begin
@@ -323,6 +515,11 @@ module tb_parser_host_reset;
     end
 
     if (rst_core_n) begin
+      if (|tile_valid && header_watch != null && header_watch.shown_cycle < 0)
+        header_watch.shown_cycle = cycle;
+      descriptor_waiting = |(tile_valid & ~tile_ready);
+      payload_waiting = |(payload_valid & ~payload_ready);
+
       if (byte_ready === 1'b1)
         held_packet = null;
       if (byte_valid && byte_ready) begin
@@ -333,6 +530,10 @@ module tb_parser_host_reset;
         held_packet = source[0];
         held_index = source[0].taken;
         source[0].taken++;
+        if (source[0].is_tile && source[0].taken == HEADER_BYTES) begin
+          source[0].header_cycle = cycle;
+          header_watch = source[0];
+        end
         if (source[0].taken == source[0].bytes.size())
           void'(source.pop_front());
       end
@@ -348,50 +549,137 @@ module tb_parser_host_reset;
         if (payload_valid[lane] && payload_ready[lane])
           take_word(lane);
         if (table_write[lane]) begin
+          table_entry_t entry;
           table_writes[lane]++;
-          if (lane_idle !== '1)
-            table_writes_while_busy++;
+          entry.address = table_address[lane];
+          entry.data = table_data[lane];
+          if (table_capture)
+            table_log[lane].push_back(entry);
+        end
+        if (limit_write[lane] && table_capture) begin
+          limit_entry_t entry;
+          entry.code_context = limit_context[lane];
+          entry.length = limit_length[lane];
+          entry.value = limit_value[lane];
+          entry.offset = limit_offset[lane];
+          limit_log[lane].push_back(entry);
         end
       end
+
+      if ((|table_write || |limit_write) && lanes_hold_tiles())
+        table_writes_while_busy++;
     end
   end
 
   // DRIVER
-  // Inputs change on the falling edge so that the parser and the monitor see the same values.
-  always @(negedge clk_core) begin
+  // Lane and source inputs change on the falling edge, so that the parser and the monitor see the same values.
+  // A lane holds at most two tiles, reads its ring at a random pace and stays busy a random time after its last
+  // word. Ready falls in random runs, lane_idle rises late at random, and the source leaves random gaps.
+  task automatic drive_completions();
     packet finished;
-    tile_done_valid = 1'b0;
-    if (rst_core_n && !hold_done && done_queue.size() > 0) begin
-      finished = done_queue.pop_front();
-      finished.done = 1'b1;
-      tile_done_valid = 1'b1;
-      tile_done_x = 5'(finished.x);
-      tile_done_y = 5'(finished.y);
-      for (int index = 0; index < lane_tiles[finished.lane].size(); index++)
-        if (lane_tiles[finished.lane][index] == finished) begin
-          lane_tiles[finished.lane].delete(index);
-          break;
-        end
-    end
+    int    chosen;
+    foreach (writeback[index])
+      if (writeback[index].writeback_wait > 0)
+        writeback[index].writeback_wait--;
+    if (hold_done)
+      return;
+    chosen = -1;
+    foreach (writeback[index])
+      if (chosen < 0 && writeback[index].writeback_wait == 0)
+        chosen = index;
+    if (chosen < 0)
+      return;
+    finished = writeback[chosen];
+    writeback.delete(chosen);
+    finished.done = 1'b1;
+    tile_done_valid = 1'b1;
+    tile_done_x = 5'(finished.x);
+    tile_done_y = 5'(finished.y);
+  endtask
 
-    for (int lane = 0; lane < LANES; lane++)
-      lane_idle[lane] = lane_tiles[lane].size() == 0;
+  task automatic drive_lanes();
+    packet head;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tile_stall[lane] > 0)
+        tile_stall[lane]--;
+      else if (lane_random.chance(stall_percent))
+        tile_stall[lane] = lane_random.between(1, stall_run);
+      if (payload_stall[lane] > 0)
+        payload_stall[lane]--;
+      else if (lane_random.chance(stall_percent))
+        payload_stall[lane] = lane_random.between(1, stall_run);
+
+      if (lane_tiles[lane].size() == 0) begin
+        if (idle_lag[lane] > 0)
+          idle_lag[lane]--;
+        continue;
+      end
+
+      head = lane_tiles[lane][0];
+      if (head.consumed < head.words.size() && !lane_random.chance(decode_stall_percent))
+        head.consumed++;
+      if (head.consumed < head.words_due)
+        continue;
+      if (head.finish_wait < 0)
+        head.finish_wait = lane_random.below(finish_range);
+      if (head.finish_wait > 0) begin
+        head.finish_wait--;
+      end else if (!hold_done) begin
+        void'(lane_tiles[lane].pop_front());
+        head.writeback_wait = lane_random.below(writeback_range);
+        writeback.push_back(head);
+        idle_lag[lane] = lane_random.below(lag_range);
+      end
+    end
+  endtask
+
+  task automatic drive_lane_ports();
+    int ring;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring = 0;
+      for (int index = 0; index < lane_tiles[lane].size(); index++)
+        ring += lane_tiles[lane][index].words.size() - lane_tiles[lane][index].consumed;
+      ring_free_words[lane] = 8'(RING_WORDS - ring);
+      lane_idle[lane] = lane_tiles[lane].size() == 0 && idle_lag[lane] == 0;
+      tile_ready[lane] = lane_tiles[lane].size() < 2 && tile_stall[lane] == 0
+                         && !(hold_descriptors && tile_valid[lane] === 1'b1);
+      payload_ready[lane] = ring < RING_WORDS && payload_stall[lane] == 0 && !hold_payload;
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    tile_done_valid = 1'b0;
+    if (rst_core_n) begin
+      drive_completions();
+      drive_lanes();
+    end
+    drive_lane_ports();
 
     source_valid = source.size() > 0;
-    if (source_valid)
+    if (rst_core_n && source_random.chance(gap_percent))
+      source_valid = 1'b0;
+    if (source.size() > 0)
       byte_data = source[0].bytes[source[0].taken];
   end
 
   // STIMULUS STEPS
+  // Steps end just after a rising edge, once the monitor has taken that edge's handshakes.
   task automatic step();
-    @(negedge clk_core);
-    #1;
+    @(posedge clk_core);
+    #(STEP_DELAY);
+  endtask
+
+  // Delay to a random point of the current cycle, before the next rising edge
+  task automatic random_phase();
+    #(stimulus.below(1000) * (CORE_PERIOD - 2 * STEP_DELAY) / 1000.0);
   endtask
 
   // The parser may still use the byte in its input register at the edge where it sees the link low, so that byte
   // stays open until a descriptor, a payload word or a status pulse shows which way it went.
-  task automatic link_down();
+  task automatic link_down(bit at_once = 1'b0);
     packet previous;
+    if (!at_once)
+      random_phase();
     host_link_up = 1'b0;
     cut_packets.delete();
     if (source.size() > 0 && source[0].taken > 0)
@@ -407,6 +695,8 @@ module tb_parser_host_reset;
         cut_packets.push_back(held_packet);
       $display("%s: packet byte %0d of %s in the input register at the cut", case_name, held_index,
                held_packet.name);
+    end else begin
+      $display("%s: input register empty at the cut", case_name);
     end
 
     // A type byte waiting behind a tile whose descriptor is not yet out cannot be decoded at this edge, because
@@ -431,9 +721,20 @@ module tb_parser_host_reset;
   endtask
 
   task automatic link_up_later();
-    repeat (LINK_DOWN_CYCLES) step();
+    repeat (LINK_DOWN_CYCLES + stimulus.below(LINK_DOWN_SPREAD)) step();
+    random_phase();
     host_link_up = 1'b1;
   endtask
+
+  function automatic void clear_lanes();
+    writeback.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_tiles[lane].delete();
+      idle_lag[lane] = 0;
+      tile_stall[lane] = 0;
+      payload_stall[lane] = 0;
+    end
+  endfunction
 
   // The lanes sit in the core domain and lose their tiles with the parser.
   task automatic core_reset_begin();
@@ -441,11 +742,10 @@ module tb_parser_host_reset;
     foreach (packets[index])
       if (packets[index].accepted() && !packets[index].done)
         packets[index].lost = 1'b1;
-    for (int lane = 0; lane < LANES; lane++)
-      lane_tiles[lane].delete();
-    done_queue.delete();
+    clear_lanes();
     source.delete();
     held_packet = null;
+    header_watch = null;
     tile_done_valid = 1'b0;
     stopped_window = 1'b1;
     stopped_since = cycle;
@@ -479,43 +779,88 @@ module tb_parser_host_reset;
 
   task automatic wait_taken(packet target, int count, output bit reached);
     reached = 1'b0;
-    for (int waited = 0; waited < DISPATCH_BOUND + target.bytes.size() && !reached; waited++) begin
+    for (int waited = 0; waited < (DISPATCH_BOUND + target.bytes.size()) * patience && !reached; waited++) begin
       step();
       reached = target.taken >= count;
     end
   endtask
 
-  // The parser's dispatch strobe is read only to time the link fall. Every result is judged at the ports.
-  task automatic wait_dispatch_cycle(output bit reached);
-    reached = 1'b0;
-    for (int waited = 0; waited < DISPATCH_BOUND && !reached; waited++) begin
-      step();
-      reached = dut.dispatch_go === 1'b1;
-    end
-  endtask
-
   task automatic wait_words(packet target, int count, output bit reached);
     reached = 1'b0;
-    for (int waited = 0; waited < DISPATCH_BOUND + 8 * count && !reached; waited++) begin
+    for (int waited = 0; waited < (DISPATCH_BOUND + 8 * count) * patience && !reached; waited++) begin
       step();
       reached = target.words.size() >= count;
     end
   endtask
 
+  task automatic wait_shown(packet target, output bit reached);
+    reached = 1'b0;
+    for (int waited = 0; waited < DISPATCH_BOUND * patience && !reached; waited++) begin
+      step();
+      reached = target.shown_cycle >= 0;
+    end
+  endtask
+
+  task automatic wait_descriptor_waiting(output bit reached);
+    reached = 1'b0;
+    for (int waited = 0; waited < DISPATCH_BOUND * patience && !reached; waited++) begin
+      step();
+      reached = descriptor_waiting;
+    end
+  endtask
+
+  task automatic wait_payload_waiting(output bit reached);
+    reached = 1'b0;
+    for (int waited = 0; waited < DISPATCH_BOUND * patience && !reached; waited++) begin
+      step();
+      reached = payload_waiting;
+    end
+  endtask
+
+  // A word waits for its lane while the last byte of the tile is in the input register and its descriptor is out.
+  task automatic wait_last_blocked(packet tile, output bit reached);
+    reached = 1'b0;
+    for (int waited = 0; waited < (DISPATCH_BOUND + tile.bytes.size()) * patience && !reached; waited++) begin
+      step();
+      reached = tile.descriptors > 0 && held_packet == tile && held_index == tile.bytes.size() - 1 && payload_waiting;
+    end
+  endtask
+
+  // The cut is made after a falling edge, once the lane inputs have settled, so that the parser first sees the link
+  // down at the next rising edge. With the register full, byte_ready high means that the parser takes the byte at
+  // that edge if the link stays up, and low with a word waiting means that it cannot.
+  task automatic cut_at_last_byte(packet tile, bit payload_held, output bit reached);
+    bit last_held;
+    reached = 1'b0;
+    for (int waited = 0; waited < (DISPATCH_BOUND + tile.bytes.size()) * patience && !reached; waited++) begin
+      @(negedge clk_core);
+      #(STEP_DELAY);
+      last_held = held_packet == tile && held_index == tile.bytes.size() - 1;
+      if (payload_held)
+        reached = last_held && tile.descriptors > 0 && byte_ready === 1'b0 && |(payload_valid & ~payload_ready);
+      else
+        reached = last_held && byte_ready === 1'b1;
+    end
+    link_down(1'b1);
+    reached &= cut_packet == tile && cut_index == tile.bytes.size() - 1;
+  endtask
+
   // CHECKS ON TILES
   task automatic expect_whole(packet tile, int bound = DISPATCH_BOUND);
     int waited;
+    int limit;
+    limit = bound * patience;
     waited = 0;
-    while (tile.descriptors == 0 && waited < bound) begin
+    while (tile.descriptors == 0 && waited < limit) begin
       step();
       waited++;
     end
-    check($sformatf("%s dispatched within %0d cycles", tile.name, bound), tile.descriptors > 0);
+    check($sformatf("%s dispatched within %0d cycles", tile.name, limit), tile.descriptors > 0);
     if (tile.descriptors > 0)
       $display("%s: %s dispatched after %0d cycles", case_name, tile.name, waited);
 
     waited = 0;
-    while (!tile.done && waited < bound) begin
+    while (!tile.done && waited < limit) begin
       step();
       waited++;
     end
@@ -527,12 +872,14 @@ module tb_parser_host_reset;
 
   task automatic wait_done(packet tile, int bound);
     int waited;
+    int limit;
+    limit = bound * patience;
     waited = 0;
-    while (!tile.done && waited < bound) begin
+    while (!tile.done && waited < limit) begin
       step();
       waited++;
     end
-    check($sformatf("%s dispatched and done within %0d cycles", tile.name, bound), tile.done);
+    check($sformatf("%s dispatched and done within %0d cycles", tile.name, limit), tile.done);
   endtask
 
   // A tile whose last header byte was held and that has no descriptor once a later tile at its position is out
@@ -557,11 +904,13 @@ module tb_parser_host_reset;
           tile.payload_matches());
   endtask
 
-  // The held byte may be used or lost, but its outcome must read the same at every port that shows it.
-  task automatic check_held_byte();
+  // The held byte may be used or lost, but its outcome must read the same at every port that shows it. Where the
+  // source may have left a gap before the cut, the register may be empty.
+  task automatic check_held_byte(bit required = 1'b1);
     string outcome;
     if (cut_packet == null) begin
-      check("a byte is in the input register at the cut", 1'b0);
+      if (required)
+        check("a byte is in the input register at the cut", 1'b0);
       return;
     end
     settle_header(cut_packet);
@@ -621,7 +970,129 @@ module tb_parser_host_reset;
                case_name, core_dropped_after_cut ? "pulsed" : "stayed low");
   endtask
 
+  // CHECKS ON TABLES
+  function automatic void start_capture();
+    table_capture = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      table_log[lane].delete();
+      limit_log[lane].delete();
+    end
+  endfunction
+
+  // Every write seen since the capture began must belong to this packet, and every lane must get all of them.
+  task automatic check_table_load(packet load);
+    bit           words_whole;
+    bit           limits_whole;
+    bit           written[TABLE_WORDS];
+    bit           limit_written[3][MAX_CODE_BITS + 1];
+    int           limit;
+    int           offset;
+    string        word_fault;
+    string        limit_fault;
+    table_entry_t entry;
+    limit_entry_t limit_entry;
+    words_whole = 1'b1;
+    limits_whole = 1'b1;
+    word_fault = "";
+    limit_fault = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int address = 0; address < TABLE_WORDS; address++)
+        written[address] = 1'b0;
+      for (int index = 0; index < table_log[lane].size(); index++) begin
+        entry = table_log[lane][index];
+        written[entry.address] = 1'b1;
+        if (!word_matches(load, entry.address, entry.data)) begin
+          words_whole = 1'b0;
+          if (word_fault == "")
+            word_fault = $sformatf("lane %0d word %0d written %h", lane, entry.address, entry.data);
+        end
+      end
+      for (int address = 0; address < TABLE_WORDS; address++)
+        if (!written[address]) begin
+          words_whole = 1'b0;
+          if (word_fault == "")
+            word_fault = $sformatf("lane %0d word %0d never written", lane, address);
+        end
+
+      for (int code_context = 0; code_context < 3; code_context++)
+        for (int length = 0; length <= MAX_CODE_BITS; length++)
+          limit_written[code_context][length] = 1'b0;
+      for (int index = 0; index < limit_log[lane].size(); index++) begin
+        limit_entry = limit_log[lane][index];
+        if (limit_entry.code_context > 2 || limit_entry.length < 1 || limit_entry.length > MAX_CODE_BITS) begin
+          limits_whole = 1'b0;
+          if (limit_fault == "")
+            limit_fault = $sformatf("lane %0d limit for context %0d length %0d", lane, limit_entry.code_context,
+                                    limit_entry.length);
+          continue;
+        end
+        limit_written[limit_entry.code_context][limit_entry.length] = 1'b1;
+        code_limit(load, limit_entry.code_context, limit_entry.length, limit, offset);
+        if (limit_entry.value != limit || limit_entry.offset % list_size(limit_entry.code_context) != offset) begin
+          limits_whole = 1'b0;
+          if (limit_fault == "")
+            limit_fault = $sformatf("lane %0d context %0d length %0d limit %0d offset %0d instead of %0d and %0d",
+                                    lane, limit_entry.code_context, limit_entry.length, limit_entry.value,
+                                    limit_entry.offset, limit, offset);
+        end
+      end
+      for (int code_context = 0; code_context < 3; code_context++)
+        for (int length = 1; length <= MAX_CODE_BITS; length++)
+          if (!limit_written[code_context][length]) begin
+            limits_whole = 1'b0;
+            if (limit_fault == "")
+              limit_fault = $sformatf("lane %0d context %0d length %0d never written", lane, code_context, length);
+          end
+    end
+
+    if (word_fault != "")
+      $display("%s: %s: %s", case_name, load.name, word_fault);
+    if (limit_fault != "")
+      $display("%s: %s: %s", case_name, load.name, limit_fault);
+    check($sformatf("%s written whole into every lane, each table word with its data", load.name), words_whole);
+    check($sformatf("%s gives every lane each code limit and offset", load.name), limits_whole);
+  endtask
+
   // CASE FRAME
+  // A case draws its stimulus from the seed and its own number alone, so it runs the same with +case=all.
+  task automatic seed_case(int number, string name);
+    stimulus = new(seed, number);
+    stream_seed = stimulus.next();
+    reserved.delete();
+    lane_level = (seed + number) % 3;
+    gap_level = (seed / 3 + number) % 3;
+    case (lane_level)
+      0: begin
+        stall_percent = 0;
+        stall_run = 1;
+        decode_stall_percent = 0;
+        finish_range = 1;
+        writeback_range = 1;
+        lag_range = 1;
+      end
+      1: begin
+        stall_percent = 8;
+        stall_run = 4;
+        decode_stall_percent = 30;
+        finish_range = 8;
+        writeback_range = 8;
+        lag_range = 3;
+      end
+      default: begin
+        stall_percent = 25;
+        stall_run = 12;
+        decode_stall_percent = 80;
+        finish_range = 30;
+        writeback_range = 30;
+        lag_range = 4;
+      end
+    endcase
+    gap_percent = (gap_level == 0) ? 0 : (gap_level == 1) ? 20 : 50;
+    patience = 1 + lane_level + gap_level;
+    $display("%s: seed %0d, lane stall level %0d, source gap level %0d", name, seed, lane_level, gap_level);
+  endtask
+
+  // The lane and source streams restart with every case, so the trials of a sweep replay them.
   task automatic start_case(string name);
     case_name = name;
     case_failures = 0;
@@ -629,17 +1100,21 @@ module tb_parser_host_reset;
     rst_core_n = 1'b0;
     host_link_up = 1'b0;
     hold_done = 1'b0;
+    hold_descriptors = 1'b0;
+    hold_payload = 1'b0;
     stream_start = 1'b0;
     packets.delete();
     source.delete();
     held_packet = null;
     cut_packet = null;
+    header_watch = null;
     cut_packets.delete();
-    done_queue.delete();
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_tiles[lane].delete();
+    clear_lanes();
+    table_capture = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
       table_writes[lane] = 0;
-    end
+    lane_random = new(stream_seed, 1);
+    source_random = new(stream_seed, 2);
     unexpected_descriptors = 0;
     position_conflicts = 0;
     out_of_order = 0;
@@ -656,6 +1131,7 @@ module tb_parser_host_reset;
     repeat (CORE_RESET_CYCLES) step();
     rst_core_n = 1'b1;
     host_link_up = 1'b1;
+    case_start_cycle = cycle;
     repeat (5) step();
     start_stream();
   endtask
@@ -663,9 +1139,14 @@ module tb_parser_host_reset;
   task automatic finish_case(bit bad_expected = 1'b0);
     packet fresh;
     bit all_dispatched;
+    int x;
+    int y;
 
     hold_done = 1'b0;
-    fresh = offer_tile("fresh tile", 30, 17, 29);
+    hold_descriptors = 1'b0;
+    hold_payload = 1'b0;
+    pick_position(x, y);
+    fresh = offer_tile("fresh tile", x, y, new_length(x, y, 1, 80));
     expect_whole(fresh);
     repeat (20) step();
 
@@ -691,26 +1172,87 @@ module tb_parser_host_reset;
   endtask
 
   // CASES
-  // Link falls in the parser's dispatch cycle.
-  task automatic case_dispatch();
-    packet cut;
-    packet resent;
-    bit reached;
-    start_case("dispatch");
-    cut = offer_tile("cut tile", 4, 7, 20);
-    wait_dispatch_cycle(reached);
+  // Trial N drops the link in cycle N after the edge that takes the last header byte, for N from 0 up to the cycles
+  // that an uncut run with the same bytes and streams needs to show the descriptor. The parser dispatches in one of
+  // those cycles whatever its latency, and the cycle before the descriptor shows is checked as the dispatch cycle.
+  // Every trial starts from a core reset and replays the lanes and the source, and its header and descriptor edges
+  // are checked against the uncut run.
+  task automatic sweep_header_end(string name, int length, bit with_behind);
+    packet       cut;
+    packet       behind;
+    packet       resent;
+    bit          reached;
+    int          x;
+    int          y;
+    int          behind_x;
+    int          behind_y;
+    int          behind_length;
+    int unsigned content;
+    int unsigned behind_content;
+    int          header_at;
+    int          shown_after;
+
+    pick_position(x, y);
+    pick_position(behind_x, behind_y);
+    behind_length = stimulus.between(1, 60);
+    content = stimulus.next();
+    behind_content = stimulus.next();
+
+    start_case({name, "[uncut]"});
+    cut = offer_tile("tile", x, y, length, content);
+    if (with_behind)
+      behind = offer_tile("tile behind", behind_x, behind_y, behind_length, behind_content);
+    wait_taken(cut, HEADER_BYTES, reached);
+    check("header taken", reached);
+    header_at = cut.header_cycle - case_start_cycle;
+    wait_shown(cut, reached);
     check("dispatch cycle reached", reached);
-    link_down();
-    link_up_later();
-    resent = offer_tile("resent tile", 4, 7, 37);
-    start_stream();
-    expect_whole(resent);
-    check("tile whose header was decoded gets exactly one descriptor when the link falls in its dispatch cycle",
-          cut.accepted() && cut.descriptors == 1);
-    check_cut_tile(cut);
-    check_held_byte();
-    check_core_dropped();
+    shown_after = cut.shown_cycle - cut.header_cycle;
+    if (reached)
+      $display("%s: descriptor shows %0d cycles after the last header byte, cuts swept over offsets 0 to %0d",
+               case_name, shown_after, shown_after);
+    expect_whole(cut);
+    if (with_behind)
+      expect_whole(behind);
     finish_case();
+    if (!reached)
+      return;
+    if (shown_after >= SWEEP_LIMIT) begin
+      check($sformatf("descriptor within %0d cycles of the header", SWEEP_LIMIT), 1'b0);
+      return;
+    end
+
+    for (int offset = 0; offset <= shown_after; offset++) begin
+      start_case($sformatf("%s[%0d]", name, offset));
+      cut = offer_tile("cut tile", x, y, length, content);
+      if (with_behind)
+        behind = offer_tile("tile behind", behind_x, behind_y, behind_length, behind_content);
+      wait_taken(cut, HEADER_BYTES, reached);
+      check("header taken at the same edge as in the uncut run",
+            reached && cut.header_cycle - case_start_cycle == header_at);
+      repeat (offset) step();
+      link_down();
+      link_up_later();
+      resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
+      start_stream();
+      expect_whole(resent);
+      if (offset + 1 >= shown_after)
+        check("descriptor shown at the same edge as in the uncut run",
+              cut.shown_cycle >= 0 && cut.shown_cycle - cut.header_cycle == shown_after);
+      if (offset + 2 == shown_after)
+        check("tile whose header was decoded gets exactly one descriptor when the link falls in its dispatch cycle",
+              cut.accepted() && cut.descriptors == 1);
+      check_cut_tile(cut);
+      check_held_byte(gap_percent == 0);
+      check_core_dropped();
+      finish_case();
+    end
+  endtask
+
+  // Link falls in each cycle around the dispatch of a tile with a payload.
+  task automatic case_dispatch();
+    seed_case(1, "dispatch");
+    sweep_header_end("dispatch", stimulus.between(1, 80), 1'b0);
   endtask
 
   // Link falls in the cycle after the last header byte is taken.
@@ -718,13 +1260,17 @@ module tb_parser_host_reset;
     packet cut;
     packet resent;
     bit reached;
+    int x;
+    int y;
+    seed_case(2, "after_header");
     start_case("after_header");
-    cut = offer_tile("cut tile", 6, 8, 20);
+    pick_position(x, y);
+    cut = offer_tile("cut tile", x, y, new_length(x, y, 1, 80));
     wait_taken(cut, HEADER_BYTES, reached);
     check("header taken", reached);
     link_down();
     link_up_later();
-    resent = offer_tile("resent tile", 6, 8, 43);
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
     start_stream();
     expect_whole(resent);
     check_cut_tile(cut);
@@ -740,42 +1286,55 @@ module tb_parser_host_reset;
     packet other;
     packet resent;
     bit reached;
+    int x;
+    int y;
+    int other_x;
+    int other_y;
+    seed_case(3, "busy_position");
     start_case("busy_position");
+    pick_position(x, y);
+    pick_position(other_x, other_y);
     hold_done = 1'b1;
-    first = offer_tile("first tile", 3, 4, 16);
+    first = offer_tile("first tile", x, y, new_length(x, y, 9, 64));
     wait_words(first, 2, reached);
     check("first tile in its lane", reached);
-    cut = offer_tile("cut tile", 3, 4, 40);
+    cut = offer_tile("cut tile", x, y, new_length(x, y, 1, 80));
     wait_taken(cut, HEADER_BYTES, reached);
-    repeat (30) step();
+    repeat (stimulus.between(10, 40)) step();
     check("tile for a busy position waits", reached && cut.descriptors == 0);
     link_down();
     link_up_later();
-    other = offer_tile("next tile", 5, 6, 16);
-    resent = offer_tile("resent tile", 3, 4, 33);
-    start_stream(60);
+    other = offer_tile("next tile", other_x, other_y, new_length(other_x, other_y, 1, 80));
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
+    start_stream(stimulus.between(20, 100));
     expect_whole(other);
     expect_whole(resent);
     check_cut_tile(cut);
-    check_held_byte();
+    check_held_byte(gap_percent == 0);
     check_core_dropped();
     finish_case();
   endtask
 
-  // Link falls while the payload streams, inside a word and on a word boundary.
+  // Link falls while the payload streams, inside a word, on a word boundary and at a random byte.
   task automatic case_payload();
     packet cut;
     packet resent;
     bit reached;
-    int cut_points[2] = '{13, 16};
+    int x;
+    int y;
+    int cut_points[3];
+    seed_case(4, "payload");
     start_case("payload");
+    pick_position(x, y);
+    cut_points = '{13, 16, stimulus.between(1, 120)};
     foreach (cut_points[point]) begin
-      cut = offer_tile($sformatf("tile cut after %0d payload bytes", cut_points[point]), 20, 10, 100);
+      cut = offer_tile($sformatf("tile cut after %0d payload bytes", cut_points[point]), x, y,
+                       new_length(x, y, cut_points[point] + 1, cut_points[point] + 120));
       wait_taken(cut, HEADER_BYTES + cut_points[point], reached);
       check($sformatf("%0d payload bytes taken", cut_points[point]), reached);
       link_down();
       link_up_later();
-      resent = offer_tile($sformatf("resent tile %0d", point + 1), 20, 10, 57 + point);
+      resent = offer_tile($sformatf("resent tile %0d", point + 1), x, y, new_length(x, y, 1, 80));
       start_stream();
       expect_whole(resent);
       check_cut_tile(cut);
@@ -785,20 +1344,23 @@ module tb_parser_host_reset;
     finish_case();
   endtask
 
-  // Link falls inside the header.
+  // Link falls inside the header, after each of its bytes.
   task automatic case_header();
     packet cut;
     packet resent;
     bit reached;
-    int cut_points[3] = '{1, 3, 5};
+    int x;
+    int y;
+    seed_case(5, "header");
     start_case("header");
-    foreach (cut_points[point]) begin
-      cut = offer_tile($sformatf("tile cut after %0d header bytes", cut_points[point]), 12, 6, 30);
-      wait_taken(cut, cut_points[point], reached);
-      check($sformatf("%0d header bytes taken", cut_points[point]), reached);
+    pick_position(x, y);
+    for (int point = 1; point < HEADER_BYTES; point++) begin
+      cut = offer_tile($sformatf("tile cut after %0d header bytes", point), x, y, new_length(x, y, 1, 80));
+      wait_taken(cut, point, reached);
+      check($sformatf("%0d header bytes taken", point), reached);
       link_down();
       link_up_later();
-      resent = offer_tile($sformatf("resent tile %0d", point + 1), 12, 6, 40 + point);
+      resent = offer_tile($sformatf("resent tile %0d", point), x, y, new_length(x, y, 1, 80));
       start_stream();
       expect_whole(resent);
       check($sformatf("%s has no descriptor", cut.name), cut.descriptors == 0 && unexpected_descriptors == 0);
@@ -809,36 +1371,29 @@ module tb_parser_host_reset;
   endtask
 
   // A zero-length tile is whole once its header is decoded. The type byte of the tile behind it waits in the input
-  // register during the dispatch and is lost there, so the first cut leaves no packet partly decoded.
+  // register during the dispatch and is lost there, so a cut up to the descriptor leaves no packet partly decoded.
   task automatic case_zero_length();
     packet cut;
     packet behind;
     packet resent;
     bit reached;
+    int x;
+    int y;
+    int behind_x;
+    int behind_y;
+    seed_case(6, "zero_length");
+    sweep_header_end("zero_length", 0, 1'b1);
+
     start_case("zero_length");
-
-    cut = offer_tile("empty tile cut at dispatch", 14, 9, 0);
-    behind = offer_tile("tile behind 1", 15, 9, 20);
-    wait_dispatch_cycle(reached);
-    check("dispatch cycle reached", reached);
-    link_down();
-    link_up_later();
-    resent = offer_tile("resent tile 1", 14, 9, 24);
-    start_stream();
-    expect_whole(resent);
-    check("tile whose header was decoded gets exactly one descriptor when the link falls in its dispatch cycle",
-          cut.accepted() && cut.descriptors == 1);
-    check_cut_tile(cut);
-    check_held_byte();
-    check_core_dropped();
-
-    cut = offer_tile("empty tile cut after its header", 14, 9, 0);
-    behind = offer_tile("tile behind 2", 15, 9, 20);
+    pick_position(x, y);
+    pick_position(behind_x, behind_y);
+    cut = offer_tile("empty tile cut after its header", x, y, 0);
+    behind = offer_tile("tile behind", behind_x, behind_y, new_length(behind_x, behind_y, 1, 60));
     wait_taken(cut, HEADER_BYTES, reached);
     check("header taken", reached);
     link_down();
     link_up_later();
-    resent = offer_tile("resent tile 2", 14, 9, 25);
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
     start_stream();
     expect_whole(resent);
     check_cut_tile(cut);
@@ -860,41 +1415,55 @@ module tb_parser_host_reset;
     end
   endtask
 
-  // The resent tiles use the cut tile's position as the parser's 5-bit fields would show it.
+  // The resent tiles use the cut tile's position as the parser's 5-bit fields would show it, where that is a
+  // position at all.
   task automatic case_bad_position();
     packet cut;
     packet resent;
     bit reached;
     int unexpected_before;
+    int x;
+    int y;
+    int resent_y;
+    int payload_point;
+    seed_case(7, "bad_position");
     start_case("bad_position");
 
     unexpected_before = unexpected_descriptors;
     bad_packet_seen = 1'b0;
-    cut = offer_tile("tile at column 40", 40, 2, 24);
+    x = stimulus.between(TILE_COLUMNS, 255);
+    y = stimulus.below(TILE_ROWS);
+    reserve(x % 32, y);
+    cut = offer_tile($sformatf("tile at column %0d", x), x, y, new_length(x, y, 1, 80));
     wait_taken(cut, HEADER_BYTES, reached);
     check("header taken", reached);
     link_down();
     link_up_later();
-    resent = offer_tile("resent tile 1", 8, 2, 31);
+    resent = offer_tile("resent tile 1", x % 32, y, new_length(x % 32, y, 1, 80));
     start_stream();
     expect_whole(resent);
     check_bad_packet(cut);
-    check("tile at column 40 has no descriptor", unexpected_descriptors == unexpected_before);
+    check($sformatf("tile at column %0d has no descriptor", x), unexpected_descriptors == unexpected_before);
     check_held_byte();
     check_core_dropped();
 
     unexpected_before = unexpected_descriptors;
     bad_packet_seen = 1'b0;
-    cut = offer_tile("tile at row 19", 3, 19, 24);
-    wait_taken(cut, HEADER_BYTES + 5, reached);
-    check("5 payload bytes taken", reached);
+    x = stimulus.below(TILE_COLUMNS);
+    y = stimulus.between(TILE_ROWS, 255);
+    resent_y = (y % 32 < TILE_ROWS) ? y % 32 : stimulus.below(TILE_ROWS);
+    payload_point = stimulus.between(1, 20);
+    reserve(x, resent_y);
+    cut = offer_tile($sformatf("tile at row %0d", y), x, y, new_length(x, y, payload_point + 1, payload_point + 60));
+    wait_taken(cut, HEADER_BYTES + payload_point, reached);
+    check($sformatf("%0d payload bytes taken", payload_point), reached);
     link_down();
     link_up_later();
-    resent = offer_tile("resent tile 2", 3, 18, 33);
+    resent = offer_tile("resent tile 2", x, resent_y, new_length(x, resent_y, 1, 80));
     start_stream();
     expect_whole(resent);
     check_bad_packet(cut);
-    check("tile at row 19 has no descriptor", unexpected_descriptors == unexpected_before);
+    check($sformatf("tile at row %0d has no descriptor", y), unexpected_descriptors == unexpected_before);
     check_held_byte();
     check_core_dropped();
     finish_case(1'b1);
@@ -902,32 +1471,35 @@ module tb_parser_host_reset;
 
   // A tile longer than the payload ring waits for an idle lane and is cut there.
   task automatic case_oversize();
-    packet holders[LANES];
+    packet holder;
     packet cut;
     packet resent;
     bit reached;
-    bit all_busy;
+    int x;
+    int y;
+    seed_case(8, "oversize");
     start_case("oversize");
     hold_done = 1'b1;
-    for (int lane = 0; lane < LANES; lane++)
-      holders[lane] = offer_tile($sformatf("holding tile %0d", lane), lane + 1, 1, 16);
-    for (int lane = 0; lane < LANES; lane++)
-      wait_words(holders[lane], 2, reached);
-    all_busy = lane_idle === '0;
-    check("every lane holds a tile", all_busy);
+    for (int count = 0; count < 2 * LANES && !every_lane_holds_tile(); count++) begin
+      pick_position(x, y);
+      holder = offer_tile($sformatf("holding tile %0d", count), x, y, new_length(x, y, 9, 64));
+      wait_words(holder, 2, reached);
+    end
+    check("every lane holds a tile", every_lane_holds_tile() && lane_idle === '0);
 
-    cut = offer_tile("oversize tile", 10, 12, 2000);
+    pick_position(x, y);
+    cut = offer_tile("oversize tile", x, y, new_length(x, y, RING_BYTES + 1, RING_BYTES + 400));
     wait_taken(cut, HEADER_BYTES, reached);
-    repeat (20) step();
+    repeat (stimulus.between(5, 30)) step();
     check("oversize tile waits for an idle lane", reached && cut.descriptors == 0);
     link_down();
     link_up_later();
-    resent = offer_tile("resent tile", 10, 12, 50);
-    start_stream(60);
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
+    start_stream(stimulus.between(20, 100));
     wait_done(cut, DISPATCH_BOUND + cut.length);
     expect_whole(resent);
     check_cut_tile(cut);
-    check_held_byte();
+    check_held_byte(gap_percent == 0);
     check_core_dropped();
     finish_case();
   endtask
@@ -940,25 +1512,35 @@ module tb_parser_host_reset;
     packet resent;
     bit reached;
     bit every_lane;
+    int x;
+    int y;
+    int cut_point;
+    seed_case(9, "table");
     start_case("table");
+    pick_position(x, y);
     hold_done = 1'b1;
-    first = offer_tile("first tile", 7, 7, 16);
+    first = offer_tile("first tile", x, y, new_length(x, y, 9, 64));
     wait_words(first, 2, reached);
     check("first tile in its lane", reached);
-    cut = offer_tile("cut tile", 8, 7, 64);
-    wait_taken(cut, HEADER_BYTES + 10, reached);
-    check("10 payload bytes taken", reached);
+    pick_position(x, y);
+    cut_point = stimulus.between(1, 40);
+    cut = offer_tile("cut tile", x, y, new_length(x, y, cut_point + 1, cut_point + 80));
+    wait_taken(cut, HEADER_BYTES + cut_point, reached);
+    check($sformatf("%0d payload bytes taken", cut_point), reached);
     link_down();
     link_up_later();
     load = offer_table();
-    resent = offer_tile("resent tile", 8, 7, 35);
-    start_stream(100);
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
+    start_capture();
+    start_stream(stimulus.between(60, 150));
     expect_whole(resent, DISPATCH_BOUND + TABLE_PACKET_BYTES);
+    table_capture = 1'b0;
     check("table packet taken whole", load.taken == TABLE_PACKET_BYTES);
     every_lane = 1'b1;
     for (int lane = 0; lane < LANES; lane++)
       every_lane &= table_writes[lane] > 0 && table_writes[lane] == table_writes[0];
     check("table written into every lane", every_lane);
+    check_table_load(load);
     check("no table write while a lane holds a tile", table_writes_while_busy == 0);
     check_cut_tile(cut);
     check_held_byte();
@@ -972,10 +1554,16 @@ module tb_parser_host_reset;
     packet resent;
     bit reached;
     int words_at_reset;
+    int x;
+    int y;
+    int cut_point;
+    seed_case(10, "core_reset");
     start_case("core_reset");
-    cut = offer_tile("cut tile", 9, 3, 1200);
-    wait_taken(cut, HEADER_BYTES + 20, reached);
-    check("20 payload bytes taken", reached);
+    pick_position(x, y);
+    cut_point = stimulus.between(1, 40);
+    cut = offer_tile("cut tile", x, y, new_length(x, y, 200, RING_BYTES));
+    wait_taken(cut, HEADER_BYTES + cut_point, reached);
+    check($sformatf("%0d payload bytes taken", cut_point), reached);
     link_down();
     wait_words(cut, 6, reached);
     check("flush under way", reached);
@@ -984,11 +1572,10 @@ module tb_parser_host_reset;
     core_reset_begin();
     repeat (CORE_RESET_CYCLES) step();
     rst_core_n = 1'b1;
-    repeat (LINK_DOWN_CYCLES) step();
-    host_link_up = 1'b1;
+    link_up_later();
     check_core_dropped();
 
-    resent = offer_tile("resent tile", 9, 3, 45);
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
     start_stream();
     expect_whole(resent);
     check("cut tile had one descriptor with its header's length",
@@ -1012,18 +1599,240 @@ module tb_parser_host_reset;
   task automatic case_between_packets();
     packet whole;
     packet next;
+    int x;
+    int y;
+    seed_case(11, "between_packets");
     start_case("between_packets");
-    whole = offer_tile("whole tile", 11, 5, 24);
+    pick_position(x, y);
+    whole = offer_tile("whole tile", x, y, new_length(x, y, 1, 80));
     expect_whole(whole);
-    repeat (5) step();
+    repeat (stimulus.between(5, 20)) step();
     check("input register empty before the cut", held_packet == null && source.size() == 0);
     link_down();
     link_up_later();
-    next = offer_tile("next tile", 11, 5, 19);
+    next = offer_tile("next tile", x, y, new_length(x, y, 1, 80));
     start_stream();
     expect_whole(next);
     check_core_dropped();
     finish_case();
+  endtask
+
+  // Cuts in a table packet while it waits for a busy lane, in the counts, in the symbols and in the dictionary.
+  // The tables stay undefined until the next table packet, so only that one is checked word by word.
+  task automatic case_table_cut();
+    packet first;
+    packet load;
+    packet whole;
+    packet after;
+    bit reached;
+    int x;
+    int y;
+    int writes_before;
+    int cut_points[3];
+    seed_case(12, "table_cut");
+    start_case("table_cut");
+
+    hold_done = 1'b1;
+    pick_position(x, y);
+    first = offer_tile("first tile", x, y, new_length(x, y, 9, 64));
+    wait_words(first, 2, reached);
+    check("first tile in its lane", reached);
+    writes_before = table_writes[0];
+    load = offer_table("table packet cut while it waits");
+    wait_taken(load, 2, reached);
+    repeat (stimulus.between(4, 30)) step();
+    check("table packet waits for the busy lane", reached && load.taken == 2 && table_writes[0] == writes_before);
+    link_down();
+    link_up_later();
+    whole = offer_table("table packet 1");
+    pick_position(x, y);
+    after = offer_tile("tile after table packet 1", x, y, new_length(x, y, 1, 80));
+    start_capture();
+    start_stream(stimulus.between(20, 120));
+    expect_whole(after, DISPATCH_BOUND + TABLE_PACKET_BYTES);
+    table_capture = 1'b0;
+    check_table_load(whole);
+    check_held_byte();
+    check_core_dropped();
+
+    cut_points[0] = stimulus.between(2, counts_offset(0) + MAX_CODE_BITS);
+    cut_points[1] = stimulus.between(counts_offset(0) + MAX_CODE_BITS + 1, DICTIONARY_OFFSET);
+    cut_points[2] = stimulus.between(DICTIONARY_OFFSET + 1, TABLE_PACKET_BYTES);
+    foreach (cut_points[point]) begin
+      load = offer_table($sformatf("table packet cut after %0d bytes", cut_points[point]));
+      wait_taken(load, cut_points[point], reached);
+      check($sformatf("%0d table packet bytes taken", cut_points[point]), reached);
+      link_down();
+      link_up_later();
+      whole = offer_table($sformatf("table packet %0d", point + 2));
+      pick_position(x, y);
+      after = offer_tile($sformatf("tile after table packet %0d", point + 2), x, y, new_length(x, y, 1, 80));
+      start_capture();
+      start_stream();
+      expect_whole(after, DISPATCH_BOUND + TABLE_PACKET_BYTES);
+      table_capture = 1'b0;
+      check_table_load(whole);
+      check_held_byte();
+      check_core_dropped();
+    end
+    check("no table write while a lane holds a tile", table_writes_while_busy == 0);
+    finish_case();
+  endtask
+
+  // Link falls while a descriptor waits for its lane's tile_ready.
+  task automatic case_descriptor_wait();
+    packet cut;
+    packet resent;
+    bit reached;
+    int x;
+    int y;
+    int hold_cycles;
+    seed_case(13, "descriptor_wait");
+    start_case("descriptor_wait");
+    pick_position(x, y);
+    hold_descriptors = 1'b1;
+    cut = offer_tile("cut tile", x, y, new_length(x, y, 0, 80));
+    wait_descriptor_waiting(reached);
+    repeat (stimulus.between(0, 12)) step();
+    check("descriptor waits for its lane at the cut", reached && descriptor_waiting && cut.descriptors == 0);
+    link_down();
+    hold_cycles = stimulus.between(1, 250);
+    fork
+      link_up_later();
+      begin
+        repeat (hold_cycles) step();
+        hold_descriptors = 1'b0;
+      end
+    join
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
+    start_stream();
+    expect_whole(resent);
+    check_cut_tile(cut);
+    check_held_byte(1'b0);
+    check_core_dropped();
+    finish_case();
+  endtask
+
+  // Link falls while a payload word waits for its lane's payload_ready.
+  task automatic case_payload_wait();
+    packet cut;
+    packet resent;
+    bit reached;
+    int x;
+    int y;
+    int words_first;
+    int hold_cycles;
+    seed_case(14, "payload_wait");
+    start_case("payload_wait");
+    pick_position(x, y);
+    words_first = stimulus.below(2);
+    cut = offer_tile("cut tile", x, y, new_length(x, y, 24, 160));
+    if (words_first > 0)
+      wait_words(cut, words_first, reached);
+    hold_payload = 1'b1;
+    wait_payload_waiting(reached);
+    repeat (stimulus.between(0, 12)) step();
+    check($sformatf("payload word %0d waits for its lane at the cut", words_first), reached && payload_waiting);
+    link_down();
+    hold_cycles = stimulus.between(1, 250);
+    fork
+      link_up_later();
+      begin
+        repeat (hold_cycles) step();
+        hold_payload = 1'b0;
+      end
+    join
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
+    start_stream();
+    expect_whole(resent);
+    check_cut_tile(cut);
+    check_held_byte(1'b0);
+    check_core_dropped();
+    finish_case();
+  endtask
+
+  // Link falls while the last payload byte of a tile is in the input register, at the edge where the parser takes
+  // it or, with the payload held, while it waits for the word ahead of it. A tile of one word gets a short tile
+  // ahead of it whose word is held. A longer tile has payload_ready dropped once all but its last two words are in
+  // the lane, so that the word before the last one is held.
+  typedef enum {LANES_FREE, PAYLOAD_RELEASED, PAYLOAD_HELD} last_byte_mode_t;
+
+  task automatic cut_last_byte(int length, last_byte_mode_t mode);
+    packet ahead;
+    packet cut;
+    packet resent;
+    bit reached;
+    int x;
+    int y;
+    int ahead_x;
+    int ahead_y;
+    int hold_cycles;
+    string mode_name;
+    mode_name = (mode == LANES_FREE) ? "lanes free" : (mode == PAYLOAD_RELEASED) ? "payload released" : "payload held";
+    start_case($sformatf("last_byte[%0d, %s]", length, mode_name));
+    pick_position(x, y);
+
+    ahead = null;
+    if (mode != LANES_FREE && length <= 8) begin
+      pick_position(ahead_x, ahead_y);
+      ahead = offer_tile("tile ahead", ahead_x, ahead_y, stimulus.between(1, 8));
+    end
+    if (mode != LANES_FREE && length <= 16)
+      hold_payload = 1'b1;
+    cut = offer_tile($sformatf("%0d-byte tile", length), x, y, length);
+    if (mode != LANES_FREE && length > 16) begin
+      wait_words(cut, (length + 7) / 8 - 2, reached);
+      check($sformatf("%s has %0d words in its lane before payload_ready falls", cut.name, (length + 7) / 8 - 2),
+            reached);
+      hold_payload = 1'b1;
+    end
+
+    if (mode == LANES_FREE) begin
+      cut_at_last_byte(cut, 1'b0, reached);
+      check($sformatf("last byte of %s in the input register at the cut, with byte_ready high before it", cut.name),
+            reached);
+    end else begin
+      wait_last_blocked(cut, reached);
+      check($sformatf("last byte of %s waits in the input register after its descriptor while payload_ready is low",
+                      cut.name),
+            reached);
+      repeat (stimulus.between(0, 12)) step();
+      if (mode == PAYLOAD_RELEASED)
+        hold_payload = 1'b0;
+      cut_at_last_byte(cut, mode == PAYLOAD_HELD, reached);
+      check($sformatf("last byte of %s in the input register at the cut, with %s", cut.name,
+                      (mode == PAYLOAD_HELD) ? "payload_ready low" : "byte_ready high before it"),
+            reached);
+    end
+
+    hold_cycles = stimulus.between(1, 250);
+    fork
+      link_up_later();
+      if (hold_payload) begin
+        repeat (hold_cycles) step();
+        hold_payload = 1'b0;
+      end
+    join
+    resent = offer_tile("resent tile", x, y, new_length(x, y, 1, 80));
+    start_stream();
+    if (ahead != null)
+      expect_whole(ahead);
+    expect_whole(resent);
+    check_cut_tile(cut);
+    check_held_byte();
+    check_core_dropped();
+    finish_case();
+  endtask
+
+  task automatic case_last_byte();
+    int lengths[4];
+    seed_case(15, "last_byte");
+    lengths = '{1, 8, 9, stimulus.between(2, 160)};
+    foreach (lengths[index]) begin
+      cut_last_byte(lengths[index], LANES_FREE);
+      cut_last_byte(lengths[index], PAYLOAD_RELEASED);
+      cut_last_byte(lengths[index], PAYLOAD_HELD);
+    end
   endtask
 
   // RUN
@@ -1031,6 +1840,9 @@ module tb_parser_host_reset;
     string selected;
     if (!$value$plusargs("case=%s", selected))
       selected = "all";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    $display("parser test: seed %0d, case %s", seed, selected);
 
     if (selected == "dispatch" || selected == "all") case_dispatch();
     if (selected == "after_header" || selected == "all") case_after_header();
@@ -1043,6 +1855,10 @@ module tb_parser_host_reset;
     if (selected == "table" || selected == "all") case_table();
     if (selected == "core_reset" || selected == "all") case_core_reset();
     if (selected == "between_packets" || selected == "all") case_between_packets();
+    if (selected == "table_cut" || selected == "all") case_table_cut();
+    if (selected == "descriptor_wait" || selected == "all") case_descriptor_wait();
+    if (selected == "payload_wait" || selected == "all") case_payload_wait();
+    if (selected == "last_byte" || selected == "all") case_last_byte();
 
     if (case_name == "") begin
       case_name = selected;
