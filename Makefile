@@ -251,7 +251,7 @@ check-eco: $(ECO_LAYOUT)/final.odb
 	python3 scripts/check_eco.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
 
 # 130 MHZ GRADE
-# hamlet_fbdec_130 is the frozen RTL with the ECO's patch and the grade's own patch, synthesized and laid out
+# hamlet_fbdec_130 is the frozen RTL with the ECO's patch and the grade's own patches, synthesized and laid out
 # afresh with clk_core at 7.692 ns. Its copy of the sources and its build stand in build/grade, and the stage
 # rules above run there on a make call of their own, with the grade's core period and flow settings.
 # The grade's patches mend the stream parser's host reset in the dispatch cycle (run r26) and its core_dropped

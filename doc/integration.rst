@@ -229,11 +229,11 @@ dictionaries and reset times (runs r21 and r27). Both databases of release
   later copy moves that copy to the front, where the interface's section
   Color cache can also be read to move the first copy. A driver that codes
   every cache hit with the first entry of its color is not affected.
-- A host reset that the stream parser first sees while the last payload
-  byte of a tile is in its input register sets ``core_dropped``, although
-  the parser decodes that byte and the tile is written whole. The flag then
-  reports a drop that did not happen, and a tile resent for it is written
-  again with the same content. The 130 MHz grade carries the fix.
+- A host reset that the stream parser first sees in the cycle in which it
+  takes the last payload byte of a tile sets ``core_dropped``, although the
+  tile is written whole. The flag then reports a drop that did not happen,
+  and a tile resent for it is written again with the same content. The
+  130 MHz grade carries the fix.
 
 What is not signed off
 ======================

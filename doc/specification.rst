@@ -1043,8 +1043,9 @@ code loop, is covered by the testbench as it stands, has the grade's netlist
 proved against the grade's RTL, gets a fresh plan review, and goes in as a
 patch on top of the ECO's patch. The plan allowed only changes that a timing
 report of the grade asks for, and there is none of those. The grade carries
-one other change, because its testbench fails without it at 7.692 ns (run
-r21): a host reset that the stream parser first saw in the cycle that
+two other changes, both in the stream parser's host reset. The first is
+needed because the testbench fails without it at 7.692 ns (run r21): a host
+reset that the stream parser first saw in the cycle that
 dispatched a tile sent no tile to a lane but marked the position busy all the
 same, so the next tile for that position waited for ever. The interface
 requires such a tile to be written with its missing bytes as zero. The
@@ -1057,15 +1058,16 @@ state and must fail on the released parser. The review of the change is in
 the design review, and run r26 records the grade built with it.
 
 Run at 60 seeds that vary the lanes' backpressure, the source's gaps and the
-packets, the directed test found one more fault of the host reset (run r27).
-When the link falls while the last payload byte of a tile is in the parser's
-input register, the parser still decodes that byte, so the tile goes to its
-lane whole, but it also set ``core_dropped``, which the interface keeps for
-dropped partial work. The grade's second patch
-(``grade/host_reset_last_byte.patch``, applied after the first) does not
-count the reset as a drop in the cycle in which the parser takes the last
-payload byte of a tile. No data was lost in that case, so the flag reported
-a drop that did not happen. The change keeps every cycle count, and a stream
+packets, the directed test found the second (run r27). When the parser
+takes the last payload byte of a tile from its input register in the cycle
+in which it sees the link fall, the tile goes to its lane whole, but the
+parser also set ``core_dropped``, which the interface keeps for dropped
+partial work. Where a lane holds the payload back in that cycle, the byte is
+not taken, it is written as zero and the flag is right. The grade's second
+patch (``grade/host_reset_last_byte.patch``, applied after the first) leaves
+``core_dropped`` low in the cycle in which the last payload byte is taken.
+It changes that flag alone, so a lane's ready input reaches no other
+register through it. The change keeps every cycle count, and a stream
 without a host reset runs exactly as before.
 
 The second fault that run r21 found, a color twice among the first 16
