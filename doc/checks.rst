@@ -162,6 +162,23 @@ Limits
   falling-edge flops, and was corrected. Its rule against a latch after a
   falling-edge flop has not been seen to fail: it reads only a placed DEF,
   and the r09 placement was not kept.
+* The directed parser test judges the byte in the input register at a cut
+  from its own model of the byte handshake, not from the parser. The
+  link-down phase within a cycle changes nothing for an RTL parser that
+  samples on rising edges, and link drops shorter than 100 cycles, which
+  the minimum host reset rules out, are not run. A held header, type or
+  table byte shows at no port, so for those only the missing descriptor,
+  ``bad_packet``, ``core_dropped`` and a clean restart are checked. The
+  lanes' ``tile_ready`` falls at random, more often than the lane's
+  two-deep queue would make it, and a waiting descriptor or payload word
+  is compared only at its handshake. ``combiner_idle``, ``sdram_link_up``
+  and ``sdram_quiet`` stay high, so an SDRAM reset during a flush is not
+  run. The layout of the table write port is taken from the package, since
+  the interface gives only the lane's view of it. The ``last_byte`` case
+  cuts on the one edge at which the parser would take the byte and on one
+  edge at which a lane holds it back, not on every edge at which the byte
+  waits, and a parser that never takes a held byte passes it through the
+  branch that expects a zero byte and the flag.
 * The tracer recognizes buffers, inverters and delay cells by their
   ``sg13g2_buf``, ``sg13g2_inv`` and ``sg13g2_dlygate`` names, and the
   synchronizer first stages by ``sync_stage1`` in the instance name.

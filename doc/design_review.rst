@@ -502,7 +502,9 @@ fault of the patched parser that it could show, and three faults around it.
      - ``make check-parser-reset``, in CI and in ``make signoff-130``
      - closed: the grade's parser passes all eleven cases, and the released
        parser fails 30 checks in four of them, the dispatch cycle among
-       them (r26)
+       them (r26). The test now runs 60 seeds with lane backpressure and
+       finds the dispatch cycle from the ports; the released parser fails
+       it at every seed (r27)
    * - 33
      - The interface called a tile accepted once its header was taken from
        the bus. A host reset empties the host FIFO, so a tile whose header
@@ -534,3 +536,72 @@ one core cycle only, which the minimum length rules out, the patched parser
 takes the restarted stream's first bytes as the cut tile's payload. It did
 not run the sign-off bench, the grade's synthesis or the gate-level runs,
 and it read, but did not simulate, an SDRAM reset during a flush.
+
+Review of the grade's second parser change
+==========================================
+
+The directed parser test, once run at 60 seeds with lane backpressure, found
+a second fault of the host reset, and the grade got a second patch of the
+stream parser (specification, section 130 MHz grade). A reviewer outside the
+change had the specification, the interface, the released RTL and both
+patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 34
+     - The link falls in the cycle in which the parser takes the last
+       payload byte of a tile from its input register. The tile goes to
+       its lane whole, and ``core_dropped`` is set all the same, which the
+       interface keeps for dropped partial work. Release 1.0 behaves the
+       same.
+     - low
+     - The grade's second patch leaves ``core_dropped`` low in that cycle.
+       The interface states the case.
+     - ``make check-parser-reset``, case ``last_byte`` (payload lengths 1,
+       8, 9 and one random, with the byte taken and with the lane holding
+       it back)
+     - closed: the grade's parser passes 60 of 60 seeds, and without the
+       second patch it fails the 8 trials that take the byte at every seed
+       (r27)
+   * - 35
+     - The first version of the patch took the case out of the parser's
+       drop term, which also gates about 100 table and limit register
+       enables. A lane's ``payload_ready`` then reached those enables on a
+       path that can never act, since the case needs ``S_PAYLOAD`` and the
+       writes need ``S_TABLE``. Synthesis kept it, and the worst path from
+       the payload output register in the grade's netlist ended at a table
+       data register (3.50 ns with ideal clocks).
+     - low
+     - The patch gates only ``core_dropped``. With both versions side by
+       side on random streams, every output was equal.
+     - the grade's sign-off (run r27)
+     - closed: the grade is built with the gated flag (r27)
+   * - 36
+     - The specification and the integration notes said that the parser
+       decodes the last byte whenever it is in the input register at the
+       cut. Where a lane holds the payload back in that cycle, the byte is
+       written as zero and the flag is right.
+     - low
+     - Both documents say that the case needs the byte to be taken in that
+       cycle.
+     - the ``last_byte`` case with the lane holding the payload back
+     - closed (r27)
+
+The reviewer ran the parser with one and with both patches side by side on
+random streams for 28.5 million cycles over 30 seeds, with about 378,000
+link falls of 2 to 12 cycles, comparing every output and 30 internal
+registers each cycle. Only ``core_dropped`` differed, and only in the cycles
+in which the patch's term was true. It found these sound: the state,
+``flushing`` and the payload word in those cycles, the table packet cut at
+its last byte, the zero-length tile cut at its last header byte, the
+bad-position tile cut in its dropped payload, and every cycle count with the
+link up. It did not run the sign-off bench, the gate-level runs, a core or
+SDRAM reset during these cuts, or the minimum link-down time.

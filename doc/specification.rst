@@ -1068,7 +1068,8 @@ patch (``grade/host_reset_last_byte.patch``, applied after the first) leaves
 ``core_dropped`` low in the cycle in which the last payload byte is taken.
 It changes that flag alone, so a lane's ready input reaches no other
 register through it. The change keeps every cycle count, and a stream
-without a host reset runs exactly as before.
+without a host reset runs exactly as before. Run r27 records the grade built
+with both patches.
 
 The second fault that run r21 found, a color twice among the first 16
 dictionary colors, stays as it is in both the 115 MHz chip and the grade.

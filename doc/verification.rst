@@ -514,6 +514,12 @@ Known weaknesses
   1.0 keeps both. The 130 MHz grade carries a patch of the stream parser for
   the first (run r26), with the directed parser test below. The second
   waits on a decision of which reading of the interface stands.
+* A third fault of the released RTL, ``core_dropped`` set for a tile whose
+  last payload byte the parser takes in the cycle in which it sees a host
+  reset, shows in no run of the bench, which does not compare that flag
+  with the outcome of each host reset. The directed parser test finds it
+  (run r27),
+  and the grade carries a second parser patch for it.
 
 Mutants
 -------

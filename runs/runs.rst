@@ -304,6 +304,19 @@ otherwise. Area is the standard cell area without macros and pads.
      - 65,953 after synthesis, 78,610 placed
      - 1.41
 
+   * - r27 130 MHz grade with the parser's second patch, whole sign-off
+     - 8e6d7a4
+     - GDS and views; sign-off OPEN on the listed pad load alone, every
+       other check passed
+     - +0.624 sign-off (lane 1 tile RAM read); fast +0.103 (display data
+       output)
+     - 0
+     - +0.085 (fast), shift +0.067
+     - 0
+     - 0
+     - 64,733 after synthesis, 77,540 placed
+     - 1.41
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
@@ -312,4 +325,5 @@ r13_sdram_dq_pad_load.rst, r14_equivalence_rtl.rst, r15_display_output_stage.rst
 r17_release_frozen.rst, r18_release_eco.rst, r19_release_signoff.rst,
 r20_release_commit.rst, r21_bench_both_periods.rst, r22_release_rebuild.rst,
 r23_grade_trial.rst, r24_grade_signoff.rst,
-r25_grade_capture_leaves.rst, r26_grade_parser_fix.rst.
+r25_grade_capture_leaves.rst, r26_grade_parser_fix.rst,
+r27_grade_parser_last_byte.rst.

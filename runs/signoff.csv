@@ -36,21 +36,21 @@ hamlet_fbdec_130,bench_mpixel_s,32.46
 hamlet_fbdec_130,bench_mpixel_s_per_lane,10.819
 hamlet_fbdec_130,bench_refresh_count,22
 hamlet_fbdec_130,bench_refresh_longest_gap,1059
-hamlet_fbdec_130,cell_area_um2,1.40939e+06
+hamlet_fbdec_130,cell_area_um2,1.40882e+06
 hamlet_fbdec_130,core_area_um2,4.41454e+06
 hamlet_fbdec_130,decode_mpixel_s_per_lane,10.82
 hamlet_fbdec_130,die_area_um2,7.9524e+06
 hamlet_fbdec_130,excepted_endpoints,80916
 hamlet_fbdec_130,exceptions,18
-hamlet_fbdec_130,hold_slack_ns,0.051848
+hamlet_fbdec_130,hold_slack_ns,0.066799
 hamlet_fbdec_130,max_delays_ns,110.747
 hamlet_fbdec_130,multicycles,0
 hamlet_fbdec_130,period_ns,7.692
-hamlet_fbdec_130,power_mw,110.868
-hamlet_fbdec_130,setup_slack_ns,0.149161
-hamlet_fbdec_130,synth_cells,65953
+hamlet_fbdec_130,power_mw,111.786
+hamlet_fbdec_130,setup_slack_ns,0.103393
+hamlet_fbdec_130,synth_cells,64733
 hamlet_fbdec_130,timed_endpoints,80719
-hamlet_fbdec_130,wire_length_um,5.06816e+06
+hamlet_fbdec_130,wire_length_um,5.12446e+06
 hamlet_fbdec_eco,bench_bits_per_pixel,8.86
 hamlet_fbdec_eco,bench_cycles,12317
 hamlet_fbdec_eco,bench_delta_mpixel_s,40.51
