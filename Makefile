@@ -200,7 +200,7 @@ ECO_PATCH := eco/saturating_deltas.patch
 GRADE_PATCH := grade/host_reset_dispatch.patch grade/host_reset_last_byte.patch
 REPAIR_PATCH := $(addprefix repair/,sdram_read_delay.patch start_after_init.patch code_end_short.patch \
 	reference_overflow_assertion.patch crossing_reset.patch host_reset_discard.patch sdram_model_cl3.patch \
-	reference_model_short.patch)
+	reference_model_short.patch core_reset_host_port.patch)
 REPAIRED_PATCHES := $(ECO_PATCH) $(GRADE_PATCH) $(REPAIR_PATCH)
 REPAIR_RTL_FILES := rtl/crossing_reset.sv
 REPAIRED_DESIGN_EDIT = -e 's|^\( *\)"\([^"]*\)rtl/clocks_resets.sv",|&\n\1"\2rtl/crossing_reset.sv",|'
@@ -293,6 +293,14 @@ check-repairs-unrepaired: $(UNREPAIRED_PATCHES) $(REPAIR_RUNS_PATCH) scripts/ben
 	$(call repaired_source,$(REPAIR_CHECK_DIR)/unrepaired,8.695,$(UNREPAIRED_PATCHES) $(REPAIR_RUNS_PATCH))
 	SIM_BENCH='$(SIM_BENCH)' scripts/bench_runs.sh --design $(REPAIR_CHECK_DIR)/unrepaired/design.json \
 		--work $(REPAIR_CHECK_DIR)/unrepaired/runs --expect fail $(REPAIR_RUNS)
+
+# host_ready_core_reset must fail on the repaired RTL without the core soft reset's handshake with the host port.
+PORT_UNREPAIRED_PATCHES := $(filter-out repair/core_reset_host_port.patch,$(REPAIRED_PATCHES))
+.PHONY: check-repairs-port-unrepaired
+check-repairs-port-unrepaired: $(PORT_UNREPAIRED_PATCHES) $(REPAIR_RUNS_PATCH) scripts/bench_runs.sh
+	$(call repaired_source,$(REPAIR_CHECK_DIR)/port_unrepaired,8.695,$(PORT_UNREPAIRED_PATCHES) $(REPAIR_RUNS_PATCH),$(REPAIRED_DESIGN_EDIT))
+	SIM_BENCH='$(SIM_BENCH)' scripts/bench_runs.sh --design $(REPAIR_CHECK_DIR)/port_unrepaired/design.json \
+		--work $(REPAIR_CHECK_DIR)/port_unrepaired/runs --expect fail host_ready_core_reset
 
 # CROSSING RESETS
 # The crossing reset blocks of the repaired RTL, with a FIFO and a pulse channel each way between every pair of

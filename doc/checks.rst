@@ -140,14 +140,17 @@ netlist or the result line is missing.
        host_reset_bytes (host resets with bytes in the host FIFO, one
        type byte waiting, an idle stream, and at random bytes of a tile
        stream, against ``core_dropped``), and host_ready_core_reset, which
-       fails when ``host_ready`` is high at a ``clk_host`` edge later than
-       the ring frame's last bit, two ``clk_ring`` edges, three
-       ``clk_core`` edges and four ``clk_host`` edges allow, or was never
-       high before the frame. A run passes on the bench's pass
+       holds ``host_valid`` high through 16 core soft resets spread over a
+       grid of ``clk_host`` and ``clk_core`` phases and fails on a byte
+       taken at the pins at any ``clk_host`` edge after the core domain's
+       reset asserts, until the stream restarts. It also fails when the
+       bus took no byte just before the reset, ``host_valid`` fell, or the
+       core reset was not seen. A run passes on the bench's pass
        line with exit 0; a run that never reaches a result line fails in
        both directions.
      - ``make check-repairs`` (about a minute), also run by CI and
-       ``make signoff-eco``; ``make check-repairs-unrepaired``
+       ``make signoff-eco``; ``make check-repairs-unrepaired``,
+       ``make check-repairs-port-unrepaired``
      - The copy without the RTL repairs (``make
        check-repairs-unrepaired``, run r28): every run fails, read_order
        with ``frame 1 tile (0,0) matches no whole version``, init_start
@@ -157,10 +160,9 @@ netlist or the result line is missing.
        ``reference_buffer_overflow``, host_reset_bytes with
        ``STATUS.core_dropped reads 0, expected 1``. host_ready_core_reset
        passes there, since the released host side drops ``host_ready`` at
-       once. A copy whose host side takes the core reset two edges later
-       fails all six of its steps, and one edge later one step: ``step 3:
-       host_ready high 308.576 ns after the last ring bit, latest edge
-       allowed at 287.742 ns`` (run r28).
+       once. The repaired RTL without ``core_reset_host_port`` (``make
+       check-repairs-port-unrepaired``, r31): 48 late edges, three at
+       each of the 16 resets, the earliest 0.712 ns after the reset.
    * - Crossing resets (``tests/cases/crossing_reset_tb.sv``,
        ``tests/cases/host_reset_discard_tb.sv``)
      - The crossing reset blocks of the repaired RTL with a FIFO and a
@@ -172,17 +174,23 @@ netlist or the result line is missing.
        ``core_dropped`` pulses exactly when a taken byte was not
        delivered. Each runs with the RTL's synchronizer and with a model
        that resolves an input changing near the edge one edge late at
-       random (``tests/cases/sync_bit_random.sv``).
+       random (``tests/cases/sync_bit_random.sv``). The seed sets the
+       clock phases and the reset sequence.
      - ``make check-crossing-reset`` (4 cases at 5 seeds), also run by CI
-     - A copy whose link reset does not wait for the far side's: 8 of 8
-       runs fail, for example ``host-core: A to B toggle flipped without a
-       pulse while B runs`` and ``byte 50 delivered as 0`` (run r28).
+     - A copy whose link reset does not wait for the far side's: the 10
+       runs of ``crossing_reset_tb`` fail, for example ``host-core: A to B
+       read pointer moved from 011 to 000 while the far side runs``, and
+       the 10 of ``host_reset_discard_tb`` pass (r31). A copy with the
+       link reset of one stage and no wait fails all 20, for example
+       ``byte 34 delivered as 0``.
    * - ECO instance count (``scripts/check_eco.py``)
-     - Counted the instances that the ECO of release 1.0 added, removed,
-       moved, resized or reconnected against the signed-off layout. The
-       repaired ECO database is laid out afresh, so the check runs only at
-       the release commit (651a0fa).
-     - ``make check-eco`` at commit 651a0fa
+     - Counts the instances that the ECO database adds, removes, moves,
+       resizes or reconnects against the frozen database of release 1.0,
+       filler cells aside, and fails on a moved or removed cell or on 1%
+       or more. Release 1.0's ECO passed it at 651a0fa (232 instances,
+       0.299%, run r20). The repaired ECO database, laid out afresh, fails
+       it (listed in signoff/pending).
+     - ``make check-eco``, also run by ``make signoff-eco``
      - The ECO DEF with one cell moved by a site: ``moved: 1 (first:
        _052920_)``, ``FAIL: cells of the start layout were moved or
        removed``, exit 1 (run r12).

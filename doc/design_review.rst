@@ -731,23 +731,25 @@ findings were low and concern the documents and the bench.
      - none needed
      - closed
    * - 46
-     - The interface said that ``host_ready`` is low whenever the host
-       FIFO is in reset, while it falls up to four ``clk_host`` edges after
-       a core reset.
-     - low
-     - Section Host bus states the four edges.
-     - none needed
-     - closed
+     - ``host_ready`` stays high for up to four ``clk_host`` edges after a
+       core reset, since the host side takes it through a synchronizer, so
+       the bus hands over bytes while the core is in reset.
+     - medium
+     - The core soft reset goes through the host port first and enters
+       the core only once ``host_ready`` is low (repair
+       ``core_reset_host_port``).
+     - repair run host_ready_core_reset, which fails on the repaired RTL
+       without the mend
+     - closed (r31)
    * - 47
-     - No bench run checks the four-edge limit of ``host_ready`` after a
-       core reset: the host driver stops only 400 ns after the ring frame.
+     - No bench run checks ``host_ready`` through a core reset: the host
+       driver stops only 400 ns after the ring frame.
      - low
-     - A repair run holds ``host_ready`` to the last edge that the ring
-       frame, two ``clk_ring`` edges, three ``clk_core`` edges and four
-       ``clk_host`` edges allow, counted on the clock pins.
-     - repair run host_ready_core_reset; a copy whose host side takes the
-       core reset two edges later fails all six steps
-     - closed
+     - A repair run holds ``host_valid`` high through core soft resets at
+       16 phases and fails on a byte taken at a ``clk_host`` edge after
+       the core's reset asserts.
+     - repair run host_ready_core_reset
+     - closed (r31)
    * - 48
      - Soft resets of one or two ``clk_ring`` cycles deliver a ring event
        twice. The interface's minimum is eight cycles.
@@ -764,3 +766,78 @@ the starts after initialization, the code loop's four cycles and
 ``tile_error`` with 12 or more bits left, and the assertion's window. It ran
 none of the bench runs, and checked no metastability, synthesis, timing or
 the crossing list.
+
+Review of the core soft reset through the host port
+---------------------------------------------------
+
+A reviewer with no part in the change worked it through the
+specification's section Resets and the interface, ran the sign-off
+command's crossing check on a build of it, and ran a scratch bench of
+``clocks_resets`` and ``host_if`` with the host FIFO, SDRAM and ring pairs:
+more than 4,000 reset rounds in 40 runs, with the RTL's synchronizer and
+the random-resolution model, ``stream_start`` written at the first cycle
+allowed, and two runs from random register values. No byte was taken and
+``host_ready`` was never high while the host domain, either side of the host
+FIFO or the core domain was in reset. The RTL before the change took 157
+bytes in those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 49
+     - The host port's flag (``host_port_closed_reg``) into the core's
+       synchronizer had no entry in the crossing list, so the crossing
+       check fails on it.
+     - medium
+     - The flag joins the levels that enter a two-flop synchronizer.
+     - sign-off crossing check
+     - closed (r31)
+   * - 50
+     - The flag was cleared by the ``rst_n`` pin itself without being a
+       synchronizer stage, which the crossing check's reset rule fails.
+     - medium
+     - The flag is cleared by ``rst_n`` through a ``clk_host`` reset
+       synchronizer of its own (``u_reset_host_chip``).
+     - sign-off crossing check
+     - closed (r31)
+   * - 51
+     - The specification gave the core reset's shortest exit after a
+       clearing write as 97 ns and its shortest length as 767 ns. The exit
+       can take 68 ns, which leaves 737 ns.
+     - low
+     - Section Minimum length gives 68 ns and 737 ns, above the 611 ns
+       that the crossing reset blocks need.
+     - none needed
+     - closed
+   * - 52
+     - The seed of the crossing reset benches changed only the clock
+       phases, so their five seeds replayed one reset sequence.
+     - low
+     - The process that draws the resets is seeded from the seed too.
+     - ``make check-crossing-reset``
+     - closed
+   * - 53
+     - ``crossing_reset_tb`` ties the host port's flag to its request, so
+       its core resets skip the host port and enter up to two ``clk_host``
+       edges earlier than in the chip.
+     - low
+     - None: ``host_reset_discard_tb`` and the repair run
+       host_ready_core_reset run the real host port. Listed in the
+       verification notes.
+     - ``host_reset_discard_tb``, repair run host_ready_core_reset
+     - closed
+
+It also noted that the core's soft reset now needs ``clk_host`` running,
+which the interface states. It found sound, by its runs: host and core soft
+resets set and cleared together, overlapping in either order and back to
+back, a core reset inside a host reset, ``rst_n`` while the request crosses
+the host port, core resets at exactly the minimum length, and test mode with
+random values in the soft reset flops. It did not run the chip bench, gate
+level simulation or timing of the new paths.

@@ -218,10 +218,7 @@ A byte moves on each rising edge of ``clk_host`` at which ``host_valid`` and
 and the chip takes the byte of every edge at which it showed ``host_ready``
 high. ``host_valid`` may fall at any time. ``host_ready`` falls when the host
 FIFO is full or the parser stops the stream, and stays low whenever the host
-domain or the host FIFO is in reset. The host FIFO takes a core reset at the
-third or fourth ``clk_host`` edge after the core domain enters reset, so
-``host_ready`` can stay high for up to four edges of a core reset (section
-Resets in mid-transfer).
+domain, the host FIFO or the core domain is in reset.
 
 Stream start
 ------------
@@ -501,7 +498,13 @@ the last bit is shifted in one edge after the edge that samples it, and a
 write writes the register, or a read takes the register's value into the
 data field, one edge after that, two edges after the last bit is sampled. A
 soft reset bit then puts its domain into reset two or three edges of that
-domain's clock later. Either way the frame is sent on with hop 15. A frame
+domain's clock later. The core's bit goes through the host port first.
+``host_ready`` is low from the third or fourth ``clk_host`` edge after the
+write, and the core domain enters reset at the second or third ``clk_core``
+edge after the next ``clk_host`` edge (or after that edge itself, where
+``host_ready`` was already low), so the core's bit needs ``clk_host``
+running. A cleared bit passes the host side at the ``clk_host`` edge after
+its synchronizer. Either way the frame is sent on with hop 15. A frame
 with any other hop is sent on unchanged except for hop - 1. The chip stores a
 whole frame and starts to send it on within 4 ``clk_ring`` cycles after
 sampling its last bit. Start bits at ``ring_in`` must be at least 50 cycles
@@ -978,9 +981,8 @@ tile for that position completes. Every other position keeps its content.
        decodes from its input register in the cycle in which it sees the
        reset.
    * - core
-     - ``host_ready`` low within 4 ``clk_host`` cycles of the core
-       domain's reset, and bytes taken before it falls are discarded with
-       the host FIFO. Stream stopped
+     - ``host_ready`` low before the core domain enters reset, and bytes
+       taken before it fell are discarded with the host FIFO. Stream stopped
        until ``stream_start``. Tiles in
        flight are lost, except those whole in a hold slot, which are still
        copied. The code limits are zero until the next table packet,

@@ -222,7 +222,13 @@ Resets
 two-flop reset synchronizer with asynchronous assertion and synchronous
 release. The ring also holds a soft reset bit each for the host, core, SDRAM
 and pixel domains, synchronized into that domain and combined with the
-synchronized ``rst_n``. The ring domain is reset only by ``rst_n``. In test
+synchronized ``rst_n``. The core's bit is synchronized into ``clk_host``
+first, where it takes ``host_ready`` low. A flag that the host side sets at
+the next edge that shows ``host_ready`` low then goes into the core's
+synchronizer, so the host port has stopped taking bytes before the core
+enters reset. The flag is reset by ``rst_n`` alone, through a reset
+synchronizer of its own, so that the core's bit passes while the host
+domain is held in reset. The ring domain is reset only by ``rst_n``. In test
 mode each domain reset is ``rst_n`` itself, selected by a mux placed after
 the synchronizer and the soft reset, to avoid resetting a chain while it
 shifts.
@@ -287,8 +293,9 @@ sees these events in order:
 Three levels still fall at once with their own domain's reset
 (``stream_enabled``, ``sdram_quiet`` and ``stream_stopped``). Each falls to
 its idle value into a synchronizer, as it can in operation. ``host_ready``
-falls at the third or fourth ``clk_host`` edge after a core reset, and bytes
-taken meanwhile are discarded with the FIFO.
+is low whenever the host domain, the host FIFO or the core domain is in
+reset. ``rst_n`` and a host reset clear it at once, and a core soft reset
+waits for it as above.
 
 One domain alone
 ----------------
@@ -310,8 +317,10 @@ One domain alone
    * - core
      - parser, lanes, combiner, scoreboard, code limits
      - The host side drops its FIFO bytes. The SDRAM side drops queued lane
-       requests and any tile it was part-way through, and keeps copying the
-       tiles that are whole in their hold slots. The stream stops until
+       requests and any tile it was part-way through. Row bursts it had
+       already chosen go out masked, and a hold slot finished that way is
+       still copied, with those rows undefined. Tiles whole in their hold
+       slots are copied too. The stream stops until
        ``CONTROL.stream_start``.
      - ``sdram_dropped``, ``stream_stopped``
    * - SDRAM
@@ -374,7 +383,8 @@ clears. We count the need for each kind of state.
      - two flops of its own clock plus up to one cycle of phase, three
        cycles
    * - Soft reset bit, synchronized into its domain
-     - three cycles of that domain's clock
+     - three cycles of that domain's clock, and for the core bit up to five
+       ``clk_host`` cycles through the host port before that
 
 The slowest side that must sample a reset of another domain is the pixel
 domain (22.2 ns), which drops its line when the SDRAM domain resets. The
@@ -383,10 +393,12 @@ slowest clock in the chip is ``clk_ring`` (100 ns), and three of its cycles
 to 611 ns between the pixel and ring domains, the slowest pair. We set the
 minimum at eight cycles of the slowest clock, 800 ns for ``rst_n``, which
 covers that with 189 ns to spare and gives the testbench one figure for all
-resets. Soft resets of one or two ``clk_ring`` cycles, far below the
-minimum, were seen to deliver a ring event twice in a scratch test of the
-ring alone. A soft reset bit must likewise stay set for at least eight
-``clk_ring`` cycles. Two ring frames are always at least 50 cycles apart, so
+resets. A soft reset bit must likewise stay set for at least eight
+``clk_ring`` cycles, and a shorter one can deliver a ring event twice. The
+core's bit enters its domain up to 130 ns after the write (three
+``clk_host`` cycles to synchronize, two to close the host port, three
+``clk_core`` cycles) and leaves it no sooner than 68 ns after the clearing
+write, so the core reset still lasts at least 737 ns. Two ring frames are always at least 50 cycles apart, so
 a soft reset written as one frame to set and one to clear always meets it.
 
 A domain leaves reset on the second or third rising edge of its own clock
@@ -1171,39 +1183,33 @@ code loop, is covered by the testbench as it stands, has the grade's netlist
 proved against the grade's RTL, gets a fresh plan review, and goes in as a
 patch on top of the ECO's patch. The plan allowed only changes that a timing
 report of the grade asks for, and there is none of those. The grade carries
-two other changes, both in the stream parser's host reset. The first is
-needed because the testbench fails without it at 7.692 ns (run r21): a host
-reset that the stream parser first saw in the cycle that
-dispatched a tile sent no tile to a lane but marked the position busy all the
-same, so the next tile for that position waited for ever. The interface
-requires such a tile to be written with its missing bytes as zero. The
-grade's patch (``grade/host_reset_dispatch.patch``) lets a tile whose header
-the parser has read go on to a lane after a host reset, with its payload
-filled with zeros, and counts a tile of zero length as whole once its header
-is in. A stream without a host reset runs exactly as before. A directed test
-of the parser (``make check-parser-reset``) cuts the link in each parser
-state and must fail on the released parser. The review of the change is in
-the design review, and run r26 records the grade built with it.
+two other changes, both in the stream parser's host reset, and the ECO
+database has them too:
 
-Run at 60 seeds that vary the lanes' backpressure, the source's gaps and the
-packets, the directed test found the second (run r27). When the parser
-takes the last payload byte of a tile from its input register in the cycle
-in which it sees the link fall, the tile goes to its lane whole, but the
-parser also set ``core_dropped``, which the interface keeps for dropped
-partial work. Where a lane holds the payload back in that cycle, the byte is
-not taken, it is written as zero and the flag is right. The grade's second
-patch (``grade/host_reset_last_byte.patch``, applied after the first) leaves
-``core_dropped`` low in the cycle in which the last payload byte is taken.
-It changes that flag alone, so a lane's ready input reaches no other
-register through it. The change keeps every cycle count, and a stream
-without a host reset runs exactly as before. Run r27 records the grade built
-with both patches.
+- ``grade/host_reset_dispatch.patch`` lets a tile whose header the parser
+  has read go on to a lane after a host reset, with its payload filled with
+  zeros, and counts a tile of zero length as whole once its header is in.
+  Without it, a host reset that the parser first sees in the cycle that
+  dispatches a tile sends no tile to a lane but marks the position busy, so
+  the next tile for that position waits for ever, where the interface
+  requires the tile to be written with its missing bytes as zero.
+- ``grade/host_reset_last_byte.patch``, applied after the first, leaves
+  ``core_dropped`` low in the cycle in which the parser takes a tile's last
+  payload byte from its input register as it sees the link fall, because
+  that tile goes to its lane whole. It changes that flag alone, so a lane's
+  ready input reaches no other register through it.
+
+Both keep every cycle count, and a stream without a host reset runs exactly
+as before. A directed test of the parser (``make check-parser-reset``) cuts
+the link in each parser state at 60 seeds that vary the lanes'
+backpressure, the source's gaps and the packets, and must fail on the
+released parser. The review of the changes is in the design review.
 
 Repairs after release 1.0
 =========================
 
 Faults of the released RTL found after release 1.0 (design review, rows 37
-to 44) are repaired by the patches in repair/, which make applies after the
+to 44 and 46) are repaired by the patches in repair/, which make applies after the
 ECO's patch and the grade's two parser patches, in this order:
 
 .. list-table::
@@ -1239,14 +1245,18 @@ ECO's patch and the grade's two parser patches, in this order:
        window and checks turnaround, BURST TERMINATE, ``sdram_dqm`` and bus
        contention. The reference model ends a tile short on an unmatched
        window with fewer than 12 bits left.
+   * - ``core_reset_host_port``
+     - The core soft reset goes through the host port first (section
+       Resets), so ``host_ready`` is low before the core enters reset.
 
 The ECO database takes the grade's two parser patches too, so both
 repaired databases have the same RTL. The repairs keep every cycle count of
 the code loop. At the pins, read data are now taken at the edge that the
-interface's section SDRAM gives, and ``host_ready`` falls up to four
-``clk_host`` edges into a core reset (section Host bus of the interface). Synthesis of the repaired RTL keeps
-13,386 registers, 70 more than the grade of run r27.
-Runs r28 and r29 record the repaired databases.
+interface's section SDRAM gives, and a core soft reset enters the core up to
+five ``clk_host`` cycles later than in release 1.0, once ``host_ready`` is low
+(section Register ring of the interface). Synthesis of the repaired RTL keeps
+13,389 registers, 73 more than the grade of run r27.
+Runs r31 and r32 record the repaired databases.
 
 Sizing
 ======

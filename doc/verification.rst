@@ -692,3 +692,17 @@ Known weaknesses of the bench found with the repairs:
   survives, since the controller's last initialization state waits anyway.
 * Verilator stops a run at the model's first ``$error`` without the
   bench's summary line. Sign-off still fails the run.
+* host_ready_core_reset reports which cells of its 4 by 4 grid of
+  ``clk_host`` and ``clk_core`` phases its 16 resets reached but does not
+  require every cell, since clock drift fills the grid with any stepping.
+  Zero-delay RTL never resolves a synchronizer input one edge late, which
+  would only put the core reset further behind the closed port. The end of
+  its watch is the ``stream_start`` frame, found from the host driver's
+  blocked flag.
+* ``crossing_reset_tb`` has no host port, so its core soft resets pass
+  straight back from the host clock and enter the core up to two
+  ``clk_host`` edges earlier than in the chip. ``host_reset_discard_tb``
+  and host_ready_core_reset run the real host port.
+* A copy of the crossing reset block whose link reset does not wait for
+  the far side's passes ``host_reset_discard_tb``. ``crossing_reset_tb``
+  fails it.

@@ -2,8 +2,8 @@
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_arbiter.sdram_quiet", "u_bridge.u_*_fifo.rd_gray", "u_bridge.u_*_fifo.wr_gray", "u_host_if.u_byte_fifo.rd_gray", "u_host_if.u_byte_fifo.wr_gray", "u_parser.stream_enabled_reg", "u_ring.g_channel[*].u_acknowledge.source_toggle_reg", "u_ring.g_channel[*].u_request.source_toggle_reg", "u_ring.scanout_enable_reg", "u_ring.soft_reset_reg", "u_ring.u_stream_start.source_toggle_reg", "u_scanout.u_display.request_toggle", "u_scanout.u_fetch.done_toggle", "u_host_if.taken_held_reg"]
-reason = "Gray-coded FIFO pointers, toggles of the pulse and request handshakes, and levels (quiet, stream enabled, scan-out enable, soft resets, a byte taken at the host reset) each enter a two-flop synchronizer"
+from = ["u_arbiter.sdram_quiet", "u_bridge.u_*_fifo.rd_gray", "u_bridge.u_*_fifo.wr_gray", "u_host_if.u_byte_fifo.rd_gray", "u_host_if.u_byte_fifo.wr_gray", "u_parser.stream_enabled_reg", "u_ring.g_channel[*].u_acknowledge.source_toggle_reg", "u_ring.g_channel[*].u_request.source_toggle_reg", "u_ring.scanout_enable_reg", "u_ring.soft_reset_reg", "u_ring.u_stream_start.source_toggle_reg", "u_scanout.u_display.request_toggle", "u_scanout.u_fetch.done_toggle", "u_host_if.taken_held_reg", "u_host_if.host_port_closed_reg"]
+reason = "Gray-coded FIFO pointers, toggles of the pulse and request handshakes, and levels (quiet, stream enabled, scan-out enable, soft resets, a byte taken at the host reset, the host port closed for a core soft reset) each enter a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

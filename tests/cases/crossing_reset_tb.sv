@@ -380,7 +380,9 @@ module crossing_reset_tb;
   logic rst_pixel_n;
   logic rst_host_n;
   logic rst_ring_n;
+  logic core_reset_request;
 
+  // No host port here, so the core soft reset passes straight on.
   clocks_resets u_clocks (
     .clk_core_in      (clk_core_in),
     .clk_sdram_in     (clk_sdram_in),
@@ -393,6 +395,8 @@ module crossing_reset_tb;
     .soft_reset_core  (soft_reset[1]),
     .soft_reset_sdram (soft_reset[2]),
     .soft_reset_pixel (soft_reset[3]),
+    .core_reset_request (core_reset_request),
+    .host_port_closed (core_reset_request),
     .clk_core         (clk_core),
     .clk_sdram        (clk_sdram),
     .clk_pixel        (clk_pixel),
@@ -402,7 +406,8 @@ module crossing_reset_tb;
     .rst_sdram_n      (rst_sdram_n),
     .rst_pixel_n      (rst_pixel_n),
     .rst_host_n       (rst_host_n),
-    .rst_ring_n       (rst_ring_n)
+    .rst_ring_n       (rst_ring_n),
+    .rst_chip_host_n  ()
   );
 
   // PAIRS
@@ -438,6 +443,9 @@ module crossing_reset_tb;
     int errors;
     int pick;
     #(3 * PERIOD_RING);
+
+    // Each process draws from its own generator, so the reset sequence is seeded here too.
+    void'($urandom(seed + 1));
     rst_n = 1'b1;
     #20000;
     for (int round = 0; round < rounds; round++) begin

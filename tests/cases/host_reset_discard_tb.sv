@@ -43,6 +43,9 @@ module host_reset_discard_tb;
   logic clk_host;
   logic rst_core_n;
   logic rst_host_n;
+  logic core_reset_request;
+  logic host_port_closed;
+  logic rst_chip_host_n;
 
   clocks_resets u_clocks (
     .clk_core_in      (clk_core_in),
@@ -56,6 +59,8 @@ module host_reset_discard_tb;
     .soft_reset_core  (soft_reset_core),
     .soft_reset_sdram (1'b0),
     .soft_reset_pixel (1'b0),
+    .core_reset_request (core_reset_request),
+    .host_port_closed (host_port_closed),
     .clk_core         (clk_core),
     .clk_sdram        (),
     .clk_pixel        (),
@@ -65,7 +70,8 @@ module host_reset_discard_tb;
     .rst_sdram_n      (),
     .rst_pixel_n      (),
     .rst_host_n       (rst_host_n),
-    .rst_ring_n       ()
+    .rst_ring_n       (),
+    .rst_chip_host_n  (rst_chip_host_n)
   );
 
   // HOST PORT
@@ -85,7 +91,10 @@ module host_reset_discard_tb;
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .rst_n          (rst_n),
+    .rst_chip_host_n (rst_chip_host_n),
     .test_mode      (1'b0),
+    .core_reset_request (core_reset_request),
+    .host_port_closed (host_port_closed),
     .host_data      (host_data),
     .host_valid     (host_valid),
     .host_ready     (host_ready),
@@ -153,6 +162,9 @@ module host_reset_discard_tb;
     bit     host_round;
     longint lost;
     #(3 * PERIOD_RING);
+
+    // Each process draws from its own generator, so the reset sequence is seeded here too.
+    void'($urandom(seed + 1));
     rst_n = 1'b1;
     wait (host_link_up);
     for (int round = 0; round < rounds; round++) begin
