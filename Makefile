@@ -251,6 +251,12 @@ eco-path-groups:
 check-eco-views: eco-source
 	$(ECO_MAKE) check-views
 
+# Instances that the ECO database adds, removes, moves, resizes or reconnects against the frozen database of
+# release 1.0, filler cells aside, under the specification's 1%.
+.PHONY: check-eco
+check-eco:
+	python3 scripts/check_eco.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
+
 # RELEASE 1.0
 # Both databases of release 1.0 rebuild exactly: their final DEF and GDS against the checksums of the release run.
 # The frozen design builds from this tree. The released ECO, which flow/eco.tcl made on the frozen routed database,
@@ -442,12 +448,14 @@ signoff-frozen: $(LAYOUT_DIR)/final.gds views
 	$(MAKE) four-state CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
 
-# The ECO database from its own synthesis to GDS and views, the command, the same own checks as the frozen design
-# on its build and repaired RTL, the repairs' bench runs in the simulator, and the rebuild of release 1.0.
-signoff-eco: eco-source
+# The ECO database from its own synthesis to GDS and views, the command, its instance count against the frozen
+# database, the same own checks as the frozen design on its build and repaired RTL, the repairs' bench runs in the
+# simulator, and the rebuild of release 1.0.
+signoff-eco: eco-source $(LAYOUT_DIR)/final.odb
 	status=0; \
 	$(ECO_MAKE) gds views || status=1; \
 	signoff run signoff/hamlet_fbdec_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) check-eco || status=1; \
 	$(ECO_MAKE) check-floorplan four-state scan-shift clock-report check-views equivalence \
 		FOUR_STATE_RTL=$(ECO_DIR)/src/rtl || status=1; \
 	$(MAKE) check-parser-reset PARSER_TEST_RTL=$(ECO_DIR)/src/rtl || status=1; \

@@ -28,3 +28,10 @@ vars = { CORE_PERIOD = "8.695" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The ECO conditions against the frozen database of release 1.0: ports, pins, pin order and outline stay, and so
+# would every placed cell under an ECO made on that database. This database is laid out afresh for the repairs.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "an ECO keeps the outline, pads, pins and the placement of unchanged cells of the signed-off database"
