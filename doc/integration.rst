@@ -230,9 +230,7 @@ ECO database built afresh after it and the 130 MHz grade carry the repairs
   column's. Each pixel of a delta tile's reference, of a hold slot copy and
   of a displayed line is its right neighbour, and the last pixel of a
   32-word burst is the undriven bus. A board with a CAS latency 3 part shows
-  every delta tile, held tile and displayed line shifted by one pixel. The
-  testbench's SDRAM model drove read data one edge late too, so no run of
-  the release saw it.
+  every delta tile, held tile and displayed line shifted by one pixel.
 - A tile whose payload runs out on a window that matches no length, with
   fewer than 12 bits left, sets ``tile_error`` instead of ``tile_short``. Its
   pixels are the same in both cases.
