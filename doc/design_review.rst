@@ -612,7 +612,7 @@ Faults found after release 1.0
 These faults of the released RTL were found after release 1.0 by working
 cases through the interface and the specification. Each is repaired in the
 ECO database, laid out afresh, and in the 130 MHz grade, by a patch in
-repair/ (run r28). The frozen RTL stays as released.
+repair/ (runs r28 and r31). The frozen RTL stays as released.
 
 .. list-table::
    :header-rows: 1

@@ -54,7 +54,7 @@ built on the Liberty view takes the port budgets from the interface document
 (hamlet-fbdec interface, section Ports) instead.
 
 The frozen design's views were built with these targets in the release
-sign-off run r20 of the release commit, and the ECO database's in run r28,
+sign-off run r20 of the release commit, and the ECO database's in run r31,
 each on its routed database, GDS and synthesized netlist.
 
 Readback of the views
@@ -87,7 +87,7 @@ tolerance lies below the smallest setup uncertainty of the constraints
 
 .. include:: view_readback.rst
 
-On the frozen database (runs r20 and r30) and the ECO database (run r28)
+On the frozen database (runs r20 and r30) and the ECO database (run r31)
 every view passes at every corner. The views'
 delay arcs lie about 0.03 ns above the netlist's, the setup of their inputs
 0.13 ns above, their display outputs up to 0.16 ns above and the late
@@ -198,8 +198,8 @@ Board
   leaves through a select mux and a DDR mux beside its pad and the same pad
   type. Sign-off reads the panel window met at every corner, with +0.172 ns
   of setup at the fast corner and +0.187 ns of hold at the slow corner on
-  the frozen design (run r20), and +0.126 ns and +0.251 ns on the ECO
-  database (run r28). That is the board's whole margin beyond the
+  the frozen design (run r20), and +0.157 ns and +0.062 ns on the ECO
+  database (run r31). That is the board's whole margin beyond the
   specification's 1.5 ns setup and hold, so board skew between ``disp_clk``
   and the data must stay within it.
 - ``test_mode`` and ``scan_en`` must be tied low on the board. In test mode
@@ -217,7 +217,7 @@ database and the 130 MHz grade also have Metal5 straps over the cell rows,
 on their followpins (specification, section Power grid). The static drop
 passed sign-off's 3% limit on both rails at the workload's power, with
 1.05% (12.6 mV) on the worse rail at 105 mW on the frozen design (run r20)
-and 1.11% (13.4 mV) at 107 mW on the ECO database (run r28). The IO supplies IOVDD and IOVSS are joined by pad abutment.
+and 1.08% (13.0 mV) at 106 mW on the ECO database (run r31). The IO supplies IOVDD and IOVSS are joined by pad abutment.
 
 Known faults of release 1.0
 ===========================

@@ -398,8 +398,9 @@ resets. A soft reset bit must likewise stay set for at least eight
 core's bit enters its domain up to 130 ns after the write (three
 ``clk_host`` cycles to synchronize, two to close the host port, three
 ``clk_core`` cycles) and leaves it no sooner than 68 ns after the clearing
-write, so the core reset still lasts at least 737 ns. Two ring frames are always at least 50 cycles apart, so
-a soft reset written as one frame to set and one to clear always meets it.
+write, so the core reset still lasts at least 737 ns. Two ring frames are
+always at least 50 cycles apart, so a soft reset written as one frame to set
+and one to clear always meets it.
 
 A domain leaves reset on the second or third rising edge of its own clock
 after the reset is removed, and each crossing two to three edges of each
@@ -1183,8 +1184,7 @@ code loop, is covered by the testbench as it stands, has the grade's netlist
 proved against the grade's RTL, gets a fresh plan review, and goes in as a
 patch on top of the ECO's patch. The plan allowed only changes that a timing
 report of the grade asks for, and there is none of those. The grade carries
-two other changes, both in the stream parser's host reset, and the ECO
-database has them too:
+two other changes, both in the stream parser's host reset:
 
 - ``grade/host_reset_dispatch.patch`` lets a tile whose header the parser
   has read go on to a lane after a host reset, with its payload filled with
@@ -1209,8 +1209,9 @@ Repairs after release 1.0
 =========================
 
 Faults of the released RTL found after release 1.0 (design review, rows 37
-to 44 and 46) are repaired by the patches in repair/, which make applies after the
-ECO's patch and the grade's two parser patches, in this order:
+to 44), and one of the crossing reset repair itself (row 46), are repaired
+by the patches in repair/, which make applies after the ECO's patch and the
+grade's two parser patches, in this order:
 
 .. list-table::
    :header-rows: 1
@@ -1255,7 +1256,7 @@ the code loop. At the pins, read data are now taken at the edge that the
 interface's section SDRAM gives, and a core soft reset enters the core up to
 five ``clk_host`` cycles later than in release 1.0, once ``host_ready`` is low
 (section Register ring of the interface). Synthesis of the repaired RTL keeps
-13,389 registers, 73 more than the grade of run r27.
+13,391 registers, 75 more than the grade of run r27.
 Runs r31 and r32 record the repaired databases.
 
 Sizing

@@ -661,7 +661,7 @@ matches no length with fewer than 12 bits left, where it accepted either
 status bit.
 
 The twelve runs pass on the repaired RTL with both models (sign-off bench
-check, 19 of 19 items, run r28), with the same workload figures as the
+check, 19 of 19 items, run r31), with the same workload figures as the
 release (12,317 cycles, 9.561 Mpixel/s a lane). The directed runs of each
 repair are in ``make check-repairs`` (doc/checks.rst), outside the sign-off
 bench, which holds twelve runs at most and never looks inside the design.

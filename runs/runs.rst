@@ -355,6 +355,34 @@ otherwise. Area is the standard cell area without macros and pads.
      - 64,710 after synthesis, 77,251 placed
      - 1.40
 
+   * - r31 core soft reset through the host port, ECO database laid out
+       again with its frozen table
+     - ae6d2e5 (layout and first run), 1b7566a (second run of the command)
+     - GDS and views; sign-off FAIL on a pending row that nothing failed
+       under (mutants now 26 of 30), then OPEN in a second run of the command on the listed frozen placement and pad load; own instance count fails
+       (listed)
+     - +0.157 (fast display data output); func slow +0.343 (lane 2 code
+       loop into the table RAM address)
+     - 0
+     - +0.062 (slow, display data output); shift +0.111
+     - 1 track over the derated capacity, on an edge with free tracks
+     - 0
+     - 66,098 after synthesis, 80,617 placed
+     - 1.43
+
+   * - r32 130 MHz grade with the host port mend, whole sign-off
+     - 1b7566a
+     - GDS and views; sign-off OPEN on the listed pad load alone, every
+       other check passed
+     - +0.135 (fast display data output); func slow +0.533 (lane 2 tile
+       RAM read)
+     - 0
+     - +0.076 (fast, sdram_dq output); shift +0.099
+     - 0
+     - 0
+     - 66,066 after synthesis, 78,815 placed
+     - 1.42
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_placement_lanes3.rst, r04_clock_tree.rst, r05_global_route.rst,
 r06_detailed_route.rst, r07_first_signoff.rst, r08_clean_signoff.rst,
@@ -365,4 +393,5 @@ r20_release_commit.rst, r21_bench_both_periods.rst, r22_release_rebuild.rst,
 r23_grade_trial.rst, r24_grade_signoff.rst,
 r25_grade_capture_leaves.rst, r26_grade_parser_fix.rst,
 r27_grade_parser_last_byte.rst, r28_repairs_eco_layout.rst,
-r29_grade_repairs.rst, r30_frozen_crossings.rst.
+r29_grade_repairs.rst, r30_frozen_crossings.rst,
+r31_core_reset_host_port.rst, r32_grade_host_port.rst.
